@@ -1,0 +1,342 @@
+Esla-LGU design plan
+====================
+
+Esla-LGU is one GEMV engine of an LLM serving accelerator. It streams INT8
+base weights once per tile and applies them to a batch of eight decode
+tokens, each with its own rank-16 low-rank adapter. The process is ASAP7 and
+the core clock runs at 1.1 GHz (909 ps) at SS, 0.63 V, 100 C. What is seen at
+the ports and registers is specified in the interface specification; this
+document describes how the engine is built.
+
+The engine has two levels. The slice (``lgu_slice``) is hardened once and
+placed eight times. The engine (``lgu_engine``) holds the eight slices and
+the shared top logic.
+
+Tile schedule
+-------------
+
+A tile runs in three phases, in lockstep in all eight slices.
+
+Base pass
+   For each input pair kp, each row group g and each token t, lane l of
+   slice s adds W[r][2kp..2kp+1] . x[t][2kp..2kp+1] into partial-sum entry
+   (t, g). A lane holds its weight pair for the eight cycles of a group. The
+   slice's rank unit computes rank rows 2s and 2s+1 of z on the same pass,
+   in the cycle of token h in group 2h+1 and the cycle after it. The pass
+   takes K/2 x 128 cycles, 65,536 for K = 1,024.
+
+Gather
+   The top reads the 128 rank sums, 16 from each slice, requantizes each
+   token's vector to INT8 with its adapter's shift, and keeps the 128 bytes
+   in flip-flops. The phase takes 32 cycles.
+
+Up-projection
+   For each row group g and token t, 32 B beats arrive. Each gives two lanes
+   one rank pair, and the broadcast carries the matching pair of q[t]. Each
+   lane sums its 16 terms in a 21-bit accumulator. With the block's last
+   beat the lanes make the last update of entry (t, g): it is read, added to
+   the accumulator and sent to the collector instead of being written back.
+   The phase takes 16 x 8 x 32 = 4,096 cycles.
+
+Cycle budget for K = 1,024: 65,536 + 32 + 4,096, plus about 6 cycles of
+fill and 24 of drain, gives about 69,700 cycles against the limit of
+70,136.
+
+Slice
+-----
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 72
+
+   * - port
+     - dir
+     - function
+   * - ``clk``
+     - in
+     - core clock
+   * - ``rst_n``
+     - in
+     - synchronous reset, active low, from the top's reset pipeline
+   * - ``bc_valid``
+     - in
+     - a compute step (base or up-projection)
+   * - ``bc_up``
+     - in
+     - 0 for a base step, 1 for an up-projection step
+   * - ``bc_token[2:0]``, ``bc_group[3:0]``
+     - in
+     - token t and row group g of the step; the token of a rank read
+   * - ``bc_first``
+     - in
+     - base step of input pair 0: the read data is ignored
+   * - ``bc_last``
+     - in
+     - up step with the block's last beat: last update of entry (t, g)
+   * - ``bc_rpair[2:0]``, ``bc_lpair[1:0]``
+     - in
+     - up step: rank pair j and lane pair lp of the B beat
+   * - ``bc_data[15:0]``
+     - in
+     - base step: x[t][2kp] (bits 7:0) and x[t][2kp+1]; up step: q[t][2j]
+       and q[t][2j+1]
+   * - ``bc_rkrd``
+     - in
+     - rank-sum read of token ``bc_token``
+   * - ``wt_valid``
+     - in
+     - load a W or A word
+   * - ``wt_sel[2:0]``
+     - in
+     - 0 to 3: W word of lane pair 0 to 3 into the shadow weights; 4: A word
+   * - ``wt_data[31:0]``
+     - in
+     - the slice's word of the weight beat; in an up step, the B word
+   * - ``ro_valid``, ``ro_ready``, ``ro_data[255:0]``
+     - out, in, out
+     - output register: result of lane l in bits 32l+31 to 32l
+   * - ``rk_data[63:0]``
+     - out
+     - z[t][2s] (bits 31:0) and z[t][2s+1] of the last rank read
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, in, out
+     - scan
+
+All ``bc_*`` and ``wt_*`` inputs come straight from top registers and are
+registered at the slice's edge. Outputs come from registers.
+
+Timing at the slice pins, for a step at the pins in cycle n:
+
+* A W word at the pins in cycle n is in the shadow register from edge n+1.
+  A base step with t = 0 moves the shadow weights into the active weights,
+  and a W word in the same cycle goes into the shadow, so it belongs to the
+  next group.
+* The read-modify-write of a base step: read address at edge n+2 (edge 0 of
+  the memory cycle), bank-selected read data registered at edge n+3, 32-bit
+  sums registered at edge n+4, written at edge n+5. Read-modify-write latency
+  is three cycles, inside the limit of four. The dot product takes two
+  stages, edges n+2 and n+3, beside the read.
+* The last update of a step at the pins in cycle n loads ``ro_data`` and
+  raises ``ro_valid`` at edge n+6. ``ro_ready`` high in cycle m clears
+  ``ro_valid`` at edge m+1.
+* A rank read at the pins in cycle n gives ``rk_data`` from edge n+2.
+
+The schedule never touches one entry twice within four cycles: the base pass
+returns to an entry after at least 128 cycles, and the last update reads
+each entry once. Slices do not stall: every step at the pins is executed.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - content
+   * - lane (8, ``lgu_lane``)
+     - shadow and active weight pairs; two-stage dot product; 21-bit
+       up-projection accumulator; 32-bit add of the read-modify-write
+   * - rank unit (``lgu_rank``)
+     - A word register, one two-element dot product, 16 INT32 sums
+       (2 rank rows x 8 tokens), rank-read output register
+   * - partial-sum store (``lgu_psum_store``)
+     - 8 x ``fakeregfile_64x64`` behind ``lgu_sram_64x64``, two deep (bank is
+       entry bit 6, the token's bit 2) by four wide (64 bits, two lanes, each);
+       bank select and read register for each 64-bit column
+   * - slice control (``lgu_slice_ctrl``)
+     - input registers, decode of the broadcast, read-modify-write pipeline
+       control, output register control
+
+Entry (t, g) is address {t[1:0], g} in bank t[2]. Only the selected bank is
+read. The write mask is tied to the write enable.
+
+``LANES`` (default 8) is the slice's sizing parameter. The store is
+32 x ``LANES`` bits wide, so only 8 keeps eight macros to a slice.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 72
+
+   * - module
+     - clock
+     - content
+   * - ``lgu_ahb_regs``
+     - hclk
+     - AHB-Lite slave, registers, holding register, START handshake, status
+   * - ``lgu_core_ctrl``
+     - clk
+     - reset synchronizer and distribution, request and acknowledge, core
+       copy of the tables, run and tile counters
+   * - ``lgu_distributor``
+     - clk
+     - input buffers, sequencer, credit counter
+   * - ``lgu_spine``
+     - clk
+     - broadcast and weight pipeline with four register stages to every
+       slice, reset distribution to the slices
+   * - ``lgu_gather``
+     - clk
+     - rank-sum readout, requantization, 128-byte store
+   * - ``lgu_collector``
+     - clk
+     - four-stage merge chain toward the east edge, result buffer
+   * - ``lgu_engine``
+     - both
+     - the eight slices and the units above
+
+Sequencer and spine
+~~~~~~~~~~~~~~~~~~~
+
+The sequencer is the only place that decides when the engine advances. It
+follows the issue rules of the interface specification. A step or weight
+word decided in cycle c is registered at the sequencer's output at edge c+1
+and passes four spine stages, so every slice sees it at its pins in cycle
+c+5. The spine has one stage at each slice column; the columns nearer the
+west take their tap early and add stages, so all paths have four.
+
+Gather
+~~~~~~
+
+The gather starts at the cycle after the last base step. It waits for the
+rank units to finish, then issues eight rank reads (one per token). Each
+slice answers two cycles after the read reaches it, and the answers return
+to the gather through two spine stages. Requantization takes two stages and
+the bytes are stored by token. A disabled token stores zeros. The
+up-projection reads the store by (t, j), in the same cycle in which the
+sequencer decides the step.
+
+Collector
+~~~~~~~~~
+
+All eight slices fill their output registers at the same edge F. The
+collector takes slice s at edge F + 1 + s + (s mod 4) into the register of
+column s mod 4, and every column register passes its entry east at each
+edge. The entries then leave the chain in slice order, one per cycle, and
+enter the result buffer at edges F + 5 + s. The buffer has seven entries and
+the output register. Credits return to the sequencer through two stages.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - clk
+     - ``clk``
+     - 0.909 ns (func), 10 ns (shift)
+     - slices, sequencer, gather, collector
+   * - hclk
+     - ``hclk``
+     - 2.5 ns (func), 10 ns (shift)
+     - register block
+
+The clocks are asynchronous to each other. Every crossing goes through
+``lgu_sync``, a two-flop synchronizer. From hclk to clk cross the request
+and the reset acknowledge. From clk to hclk cross the acknowledge, the core
+reset flag, the core's active state, and a toggle each at the end of a tile
+and of a run. The holding register crosses as data qualified by the request:
+it is loaded only while no request is pending, so it is stable whenever the
+core samples it.
+
+The core reset is synchronized at both edges by ``lgu_sync`` (no
+asynchronous clear anywhere). Its output lowers the ready outputs at the
+next edge and feeds a two-stage distribution (one stage at the root, one at
+each slice column and in each top unit), whose last stage is the
+synchronous reset of every other core register. ``test_mode`` selects
+``rst_n`` itself in place of the synchronized reset. The register block
+uses ``hresetn`` directly as its synchronous reset.
+
+The core keeps a reset flag, set by reset. While it is set the core takes no
+request. The register block, on seeing the flag, drops its request, clears
+its run count and raises a reset acknowledge; the core clears the flag when
+it sees the acknowledge and the request low, and the acknowledge then falls.
+
+Handshake logic
+~~~~~~~~~~~~~~~
+
+Each crossing is a two-flop synchronizer without reset. Names ending in
+``_sync`` are synchronizer outputs.
+
+Core side, at each clk edge, with ``core_reset`` the last stage of the
+reset distribution:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - condition
+     - action
+   * - ``core_reset``
+     - ``reset_flag`` <= 1, ``ack`` <= 0, run ends, result buffer emptied
+   * - idle, ``req_sync``, not ``ack``, not ``reset_flag``
+     - copy the holding register, ``ack`` <= 1, run starts
+   * - ``ack`` and not ``req_sync``
+     - ``ack`` <= 0
+   * - ``reset_flag``, ``reset_ack_sync`` and not ``req_sync``
+     - ``reset_flag`` <= 0
+   * - last B beat of a tile used
+     - ``tile_toggle`` inverts
+   * - run ends
+     - ``done_toggle`` inverts
+
+``active`` (the core's running state), ``ack``, ``reset_flag``,
+``tile_toggle`` and ``done_toggle`` cross to hclk. ``req`` and ``reset_ack``
+cross to clk.
+
+Register block, at each hclk edge when ``hresetn`` is high. PENDING is
+``req`` or ``ack_sync`` or ``reset_flag_sync`` or ``reset_ack``. BUSY is a
+run count of 0 to 2 that is not zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - condition
+     - action
+   * - START written, not PENDING
+     - load the holding register, ``req`` <= 1, run count + 1, TILES_DONE
+       <= 0
+   * - START written, PENDING
+     - REFUSED <= 1
+   * - ``req`` and ``ack_sync``
+     - ``req`` <= 0
+   * - ``reset_flag_sync`` and not ``reset_ack``
+     - ``reset_ack`` <= 1, ``req`` <= 0, run count <= 0, ABORTED <= 1 if
+       the run count was not zero
+   * - ``reset_ack`` and not ``reset_flag_sync``
+     - ``reset_ack`` <= 0
+   * - a change of ``done_toggle``, not ``reset_flag_sync``
+     - run count - 1
+   * - a change of ``tile_toggle``, not ``reset_flag_sync``
+     - TILES_DONE + 1
+
+A toggle's change is found one register after its synchronizer, so a core
+reset, which clears both toggles, is always seen first through
+``reset_flag_sync``. While ``hresetn`` is low the registers that hold the
+last seen toggle values follow the synchronized toggles, so that no change
+is counted when the reset ends. A core reset within a few cycles of a run's
+end can therefore report that run as aborted.
+
+Core reset timing: the synchronizer output ``reset_seen`` (or, in
+``test_mode``, the inverted ``rst_n`` itself) is high from edge 2 after
+``rst_n`` falls. The ready registers take it at edge 3. The distribution
+registers it at edge 3 (root) and edge 4 (column and unit), and every other
+core register is reset at edge 5.
+
+Clock gates are ``lgu_clock_gate``, the kit's integrated clock gate with its
+test enable on ``scan_en``. Every gate's enable includes the reset, so that
+gated registers are reset too.
+
+The two modes are func and shift. In shift, ``scan_en`` and ``test_mode``
+are 1 and both clocks run at 100 MHz.

@@ -1,0 +1,5 @@
+# functional mode
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] engine_flow.sdc]

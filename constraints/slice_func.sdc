@@ -1,0 +1,4 @@
+# functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] slice_flow.sdc]

@@ -1,0 +1,89 @@
+{
+  "top": "lgu_engine",
+  "files": [
+    "rtl/lib/lgu_sync.sv",
+    "rtl/lib/lgu_clock_gate.sv",
+    "rtl/lib/lgu_sram_64x64.sv",
+    "rtl/slice/lgu_lane.sv",
+    "rtl/slice/lgu_rank.sv",
+    "rtl/slice/lgu_psum_store.sv",
+    "rtl/slice/lgu_slice_ctrl.sv",
+    "rtl/slice/lgu_slice.sv",
+    "rtl/top/lgu_input_buffer.sv",
+    "rtl/top/lgu_ahb_regs.sv",
+    "rtl/top/lgu_core_ctrl.sv",
+    "rtl/top/lgu_distributor.sv",
+    "rtl/top/lgu_spine_stage.sv",
+    "rtl/top/lgu_spine.sv",
+    "rtl/top/lgu_gather.sv",
+    "rtl/top/lgu_collector.sv",
+    "rtl/top/lgu_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "lgu_tb",
+    "files": [
+      "macros/fakeregfile_64x64.sv",
+      "tb/kit/ICGx1_ASAP7_75t_R.sv",
+      "model/lgu_model.sv",
+      "tb/lgu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=2",
+      "+test=tables +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=fabric_reset +seed=5",
+      "+test=both_resets +seed=6",
+      "+test=registers +seed=7"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/lgu_model.sv",
+  "macros": [
+    "fakeregfile_64x64",
+    "lgu_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/engine/config.mk",
+    "sdc": [
+      "constraints/engine_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tile_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

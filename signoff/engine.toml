@@ -1,0 +1,70 @@
+include = "signoff/engine.limits.toml"
+design = "designs/engine.json"
+
+[files]
+synth = "build/engine/synth.v"
+def = "build/engine/final.def"
+gds = "build/engine/final.gds"
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "build/platform/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "build/platform/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "lgu_slice"
+lef = "build/slice/lgu_slice.lef"
+gds = "build/slice/final.gds"
+lib = { slow = "build/slice/lgu_slice_slow.lib", typical = "build/slice/lgu_slice_typical.lib", fast = "build/slice/lgu_slice_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/engine_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the top's chains are stitched by location after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp"]
+reason = "a slave without wait states that answers only OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "hmastlock"]
+reason = "AHB-Lite signals that a slave without wait states or protection does not use"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req", "u_regs.reset_ack"]
+reason = "request and reset acknowledge of the START handshake, levels that a two-flop synchronizer takes into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_ctrl.ack", "u_core_ctrl.reset_flag", "u_core_ctrl.active", "u_core_ctrl.tile_toggle", "u_core_ctrl.done_toggle"]
+reason = "acknowledge, reset flag, running state and the tile and run toggles, levels that a two-flop synchronizer takes into hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_length", "u_regs.hold_tiles", "u_regs.hold_enable", "u_regs.hold_shift"]
+reason = "the holding register is loaded only while no request is pending, and the core copies it only on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the asynchronous core reset enters only the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode takes the core reset past its synchronizer, and the tester holds it high while shifting"

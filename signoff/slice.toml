@@ -1,0 +1,36 @@
+include = "signoff/slice.limits.toml"
+design = "designs/slice.json"
+
+[files]
+synth = "build/slice/synth.v"
+def = "build/slice/final.def"
+gds = "build/slice/final.gds"
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "build/platform/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "build/platform/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/slice_shift.sdc"]
+
+# Every input comes from a spine register of the top and every output goes to one, each
+# placed beside the slice's pins, so either side of the boundary holds only a register and a
+# short wire. The top gets 250 ps of the 909 ps cycle and the slice keeps the rest.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement"

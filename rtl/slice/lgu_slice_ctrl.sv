@@ -92,12 +92,10 @@ module lgu_slice_ctrl #(
   // step decode
   logic             base_1;
   logic             update_1;
-  logic             base_read_1;
   logic [LANES-1:0] lane_1;
 
   assign base_1 = valid_1 && !up_1;
   assign update_1 = valid_1 && up_1;
-  assign base_read_1 = base_1 && !first_1;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lane_decode
     assign lane_1[lane] = base_1 || (update_1 && lpair_1 == 2'(lane / 2));
@@ -105,7 +103,7 @@ module lgu_slice_ctrl #(
 
   assign x_pair = data_1;
   assign lane_product = lane_1;
-  assign use_shadow = update_1;
+  assign use_shadow = up_1;
   assign rank_step = base_1 && group_1[0] && token_1 == group_1[3:1];
   assign rank_first = first_1;
   assign rank_token = token_1;
@@ -171,10 +169,23 @@ module lgu_slice_ctrl #(
   assign lane_acc = acc_3;
   assign acc_restart = restart_3;
 
-  // store port, a base step reads one cycle earlier than a last update
-  assign read_enable = base_read_1 || last_2;
-  assign read_bank = base_read_1 ? token_1[2] : address_2[6];
-  assign read_address = base_read_1 ? {token_1[1:0], group_1} : address_2[5:0];
+  // store read port, a base step reads one cycle earlier than a last update
+  logic base_read_0;
+
+  assign base_read_0 = bc_valid && !bc_up && !bc_first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_enable <= 1'b0;
+      read_bank <= 1'b0;
+      read_address <= '0;
+    end else begin
+      read_enable <= base_read_0 || (update_1 && last_1);
+      read_bank <= base_read_0 ? bc_token[2] : token_1[2];
+      read_address <= base_read_0 ? {bc_token[1:0], bc_group} : {token_1[1:0], group_1};
+    end
+  end
+
   assign capture = base_2 || last_3;
   assign clear = first_2;
   assign sum_enable = base_3 || last_4;

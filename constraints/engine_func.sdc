@@ -1,5 +1,7 @@
-# functional mode
+# scan enable held low in functional mode
 set_case_analysis 0 [get_ports scan_en]
+
+# reset synchronizer in use outside test
 set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] engine_flow.sdc]

@@ -1,5 +1,7 @@
-# scan shift
+# scan enable held high while shifting
 set_case_analysis 1 [get_ports scan_en]
+
+# reset synchronizer bypassed in test
 set_case_analysis 1 [get_ports test_mode]
 
 # both clocks at the shift rate

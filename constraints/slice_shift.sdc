@@ -1,4 +1,4 @@
-# scan shift
+# scan enable held high while shifting
 set_case_analysis 1 [get_ports scan_en]
 
 # core clock at the shift rate

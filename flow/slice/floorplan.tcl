@@ -1,0 +1,54 @@
+# core size from the netlist
+# Flops are counted at the area of their scan twins, because the scan
+# swap comes after the core is fixed.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site NULL
+foreach library [[ord::get_db] getLibs] {
+    set found [$library findSite $::env(PLACE_SITE)]
+    if {$found ne "NULL"} {
+        set site $found
+    }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+set cell_area 0.0
+set macro_area 0.0
+set macro_width 0.0
+set macro_height 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[regexp {^DFFHQN} $name]} {
+        set twin [[ord::get_db] findMaster [regsub {^DFFHQN} $name SDFH]]
+        if {$twin ne "NULL"} {
+            set master $twin
+        }
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        set macro_width [expr {double([$master getWidth]) / $dbu}]
+        set macro_height [expr {double([$master getHeight]) / $dbu}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($cell_area + $macro_area) / $::env(SLICE_UTILIZATION)}]
+
+# square core
+set width [expr {sqrt($core_area)}]
+set width [expr {ceil($width / $site_width / 2) * 2 * $site_width}]
+set height [expr {ceil($core_area / $width / $row_height) * $row_height}]
+if {$height < 2 * $macro_height + 10 * $row_height} {
+    utl::error FLW 901 "core height $height leaves no room below the macros"
+}
+
+set margin $::env(CORE_MARGIN)
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
+    [expr {$margin + $width}] [expr {$margin + $height}]]
+set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 \
+    [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
+utl::info FLW 902 [format "slice core %.2f x %.2f um: cells %.0f um2, macros %.0f um2, at %.0f%%" \
+    $width $height $cell_area $macro_area [expr {100 * $::env(SLICE_UTILIZATION)}]]

@@ -1,0 +1,123 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD := $(ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 6
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+include $(ROOT)/tools/tools.mk
+
+STAMP := $(ROOT)/flow/common/stamp.sh
+KEYS := $(BUILD)/keys
+
+.PHONY: all slice ci-place clean FORCE
+all: slice
+
+# run-time platform
+PLATFORM_SOURCE := $(FLOW_HOME)/platforms/asap7
+PLATFORM_DIR := $(BUILD)/platform/asap7
+PLATFORM_DONE := $(PLATFORM_DIR)/.done
+
+$(KEYS)/platform.key: FORCE
+	@$(STAMP) $@ "" $(ROOT)/flow/common/make_platform.tcl $(PLATFORM_SOURCE)
+
+$(PLATFORM_DONE): $(KEYS)/platform.key
+	tclsh $(ROOT)/flow/common/make_platform.tcl $(PLATFORM_SOURCE) $(PLATFORM_DIR)
+	touch $@
+
+# libraries and cells
+LIBERTY_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_LIST := LVT RVT SLVT
+LIBERTY_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz \
+	OA_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz
+SLOW_LIBS := $(foreach vt,$(VT_LIST),$(addprefix $(LIBERTY_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(LIBERTY_GROUPS)))) \
+	$(LIBERTY_DIR)/fakeregfile_64x64.lib
+
+# DFFHQx4 has no scan twin and the flops with a set or clear have none
+# either, so both stay out of the netlist. Scan flops and clock gates
+# stay free.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
+
+# slice
+slice_TOP := lgu_slice
+slice_RTL = $(sort $(wildcard $(ROOT)/rtl/lib/*.sv) $(wildcard $(ROOT)/rtl/slice/*.sv))
+slice_PARAMETERS := LANES=8
+slice_SDC = $(firstword $(wildcard $(ROOT)/constraints/slice_flow.sdc) $(SLICE_STANDIN_SDC))
+slice_FLOORPLAN_FILES := $(addprefix $(ROOT)/flow/slice/,config.mk floorplan.tcl pins.tcl macros.tcl \
+	pdn.tcl check_taps.tcl) $(ROOT)/flow/common/scan_swap.tcl
+slice_PLACE_FILES := $(ROOT)/flow/slice/place.mk
+
+# stage rules of one level
+# $(call level_rules,LEVEL) gives build/LEVEL/synth.v, floorplan.odb,
+# place.odb and place.def, each redone when its inputs' content changes.
+define level_rules
+$(1)_WORK := $(BUILD)/flow_$(1)
+$(1)_RESULTS := $(BUILD)/flow_$(1)/results/asap7/$(1)/base
+$(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/flow_$(1) \
+	PROJECT_ROOT=$(ROOT) NUM_CORES=$(NUM_CORES) SDC_FILE=$$($(1)_SDC) \
+	DONT_USE_CELLS='$(DONT_USE)' $(ORFS_TOOL_VARIABLES)
+
+$(KEYS)/$(1)_synth.key: FORCE
+	@$(STAMP) $$@ "$$($(1)_TOP) $$($(1)_PARAMETERS) $(DONT_USE) $(SLOW_LIBS)" \
+		$(ROOT)/tools/synth.tcl $(KEYS)/platform.key $$($(1)_RTL) $$($(1)_SDC)
+
+$(BUILD)/$(1)/synth.v: $(KEYS)/$(1)_synth.key $(PLATFORM_DONE)
+	$$(call synthesize,$(1))
+
+$(KEYS)/$(1)_floorplan.key: FORCE
+	@$(STAMP) $$@ "$(DONT_USE)" $(BUILD)/$(1)/synth.v $$($(1)_SDC) $$($(1)_FLOORPLAN_FILES) \
+		$(KEYS)/platform.key
+
+$(BUILD)/$(1)/floorplan.odb: $(KEYS)/$(1)_floorplan.key $(BUILD)/$(1)/synth.v
+	rm -rf $$($(1)_RESULTS) $$($(1)_WORK)/logs $$($(1)_WORK)/reports $$($(1)_WORK)/objects
+	$$($(1)_ORFS) do-yosys do-1_synth do-floorplan
+	cp $$($(1)_RESULTS)/2_floorplan.odb $$@
+
+$(KEYS)/$(1)_place.key: FORCE
+	@$(STAMP) $$@ "" $(BUILD)/$(1)/floorplan.odb $$($(1)_PLACE_FILES)
+
+$(BUILD)/$(1)/place.odb: $(KEYS)/$(1)_place.key $(BUILD)/$(1)/floorplan.odb
+	$$($(1)_ORFS) do-place
+	cp $$($(1)_RESULTS)/3_place.odb $$@
+
+$(BUILD)/$(1)/place.def: $(BUILD)/$(1)/place.odb
+	DATABASE=$$< DEF=$$@ $(LAYOUT_SCRIPT) $(ROOT)/flow/common/write_def.tcl
+
+$(BUILD)/$(1)/place_timing.rpt: $(BUILD)/$(1)/place.odb
+	DATABASE=$$< SDC=$$($(1)_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(LAYOUT_SCRIPT) $(ROOT)/flow/common/report_timing.tcl > $$@
+
+.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-place
+$(1): $(BUILD)/$(1)/place.def $(BUILD)/$(1)/place_timing.rpt
+$(1)-synth: $(BUILD)/$(1)/synth.v
+$(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
+$(1)-place: $(BUILD)/$(1)/place.def
+endef
+
+$(eval $(call level_rules,slice))
+
+-include $(ROOT)/flow/engine/engine.mk
+
+# continuous integration
+# The flow runs through global placement of the slice, and the checks
+# then read its database and logs.
+ci-place: $(BUILD)/slice/floorplan.odb
+	$(slice_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	DATABASE=$(slice_RESULTS)/3_3_place_gp.odb SDC=$(slice_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	LOG_DIR=$(slice_WORK)/logs/asap7/slice/base \
+		$(LAYOUT_SCRIPT) $(ROOT)/flow/common/check_place.tcl; placed=$$?; \
+	DATABASE=$(BUILD)/slice/floorplan.odb PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(LAYOUT_SCRIPT) $(ROOT)/flow/common/check_grid.tcl > $(slice_WORK)/check_grid.log 2>&1; grid=$$?; \
+	tail -3 $(slice_WORK)/check_grid.log; \
+	test $$placed = 0 -a $$grid = 0
+
+# picture of the placed slice
+doc/images/slice_placed.png: $(BUILD)/slice/place.def
+	DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$(ROOT)/$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit $(ROOT)/flow/common/picture.tcl
+
+clean:
+	rm -rf $(BUILD)/platform $(BUILD)/slice $(BUILD)/keys
+	rm -rf $(addprefix $(BUILD)/flow_slice/,results logs reports objects)
+
+FORCE:

@@ -221,43 +221,45 @@ module lgu_slice_tb;
     tick();
   endtask
 
-  task automatic up_pass();
-    for (int group = 0; group < GROUPS; group++) begin
-      for (int token = 0; token < TOKENS; token++) begin
-        for (int j = 0; j < RANK_PAIRS; j++) begin
-          for (int pair = 0; pair < LANES/2; pair++) begin
-            while ($urandom_range(0, 99) < bubble_percent)
-              tick();
-            bc_valid = 1'b1;
-            bc_up = 1'b1;
-            bc_token = 3'(token);
-            bc_group = 4'(group);
-            bc_rpair = 3'(j);
-            bc_lpair = 2'(pair);
-            bc_data = {q[token][2*j+1], q[token][2*j]};
-            wt_data = b_word(group, token, j, pair);
-            if (j == RANK_PAIRS - 1 && pair == LANES/2 - 1) begin
-              result_entry entry;
-              bc_last = 1'b1;
-              entry.due = edge_count + 6;
-              for (int lane = 0; lane < LANES; lane++) begin
-                int total;
-                total = expected_base[token][group][lane];
-                for (int i = 0; i < 2*RANK_PAIRS; i++)
-                  total += int'(b_weight[group][token][lane][i]) * int'(q[token][i]);
-                entry.data[32*lane +: 32] = total;
-              end
-              results.push_back(entry);
-            end
+  task automatic up_pass(int blocks);
+    for (int block = 0; block < blocks; block++) begin
+      int group;
+      int token;
+      group = block / TOKENS;
+      token = block % TOKENS;
+      for (int j = 0; j < RANK_PAIRS; j++) begin
+        for (int pair = 0; pair < LANES/2; pair++) begin
+          while ($urandom_range(0, 99) < bubble_percent)
             tick();
+          bc_valid = 1'b1;
+          bc_up = 1'b1;
+          bc_token = 3'(token);
+          bc_group = 4'(group);
+          bc_rpair = 3'(j);
+          bc_lpair = 2'(pair);
+          bc_data = {q[token][2*j+1], q[token][2*j]};
+          wt_data = b_word(group, token, j, pair);
+          if (j == RANK_PAIRS - 1 && pair == LANES/2 - 1) begin
+            result_entry entry;
+            bc_last = 1'b1;
+            entry.due = edge_count + 6;
+            for (int lane = 0; lane < LANES; lane++) begin
+              int total;
+              total = expected_base[token][group][lane];
+              for (int i = 0; i < 2*RANK_PAIRS; i++)
+                total += int'(b_weight[group][token][lane][i]) * int'(q[token][i]);
+              entry.data[32*lane +: 32] = total;
+            end
+            results.push_back(entry);
           end
+          tick();
         end
       end
     end
   endtask
 
   // one tile: W and A words, base pass, rank reads, up-projection
-  task automatic tile(int pairs, int bubbles);
+  task automatic tile(int pairs, int bubbles, int blocks);
     bubble_percent = bubbles;
     new_operands(pairs);
     preload(pairs);
@@ -266,7 +268,7 @@ module lgu_slice_tb;
     for (int token = 0; token < TOKENS; token++)
       rank_read(token);
     idle(20);
-    up_pass();
+    up_pass(blocks);
   endtask
 
   // output register model, compared every cycle
@@ -277,7 +279,13 @@ module lgu_slice_tb;
   int                  valid_cycles = 0;
 
   always @(negedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      results.delete();
+      rank_reads.delete();
+      model_valid = 1'b0;
+      model_rank = '0;
+      take_pending = 1'b0;
+    end else begin
       if (take_pending)
         model_valid = 1'b0;
       if (results.size() > 0 && results[0].due == edge_count) begin
@@ -332,8 +340,16 @@ module lgu_slice_tb;
     rst_n = 1'b1;
     edge_count = 0;
 
-    tile(3, 10);
-    tile(2, 0);
+    tile(3, 10, GROUPS*TOKENS);
+    tile(2, 0, GROUPS*TOKENS);
+
+    // reset while a last update is in flight, then a whole tile
+    tile(1, 0, 3);
+    idle(2);
+    rst_n = 1'b0;
+    idle(4);
+    rst_n = 1'b1;
+    tile(1, 0, GROUPS*TOKENS);
     idle(16);
 
     if (results.size() != 0 || rank_reads.size() != 0) begin

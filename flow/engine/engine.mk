@@ -1,0 +1,30 @@
+# engine level: lgu_engine with the eight hardened slices
+
+# The slice is a black box here. Its abstract and views come from the
+# slice's own flow, or from a stand-in given on the command line.
+SLICE_LEF ?= $(firstword $(wildcard $(BUILD)/slice/lgu_slice.lef) $(SLICE_STANDIN_LEF))
+SLICE_LIB_SLOW ?= $(firstword $(wildcard $(BUILD)/slice/lgu_slice_slow.lib) $(SLICE_STANDIN_LIB))
+export SLICE_LEF SLICE_LIB_SLOW
+
+engine_TOP := lgu_engine
+engine_RTL = $(sort $(wildcard $(ROOT)/rtl/lib/*.sv) $(wildcard $(ROOT)/rtl/top/*.sv))
+engine_PARAMETERS :=
+engine_SDC = $(firstword $(wildcard $(ROOT)/constraints/engine_flow.sdc) $(ENGINE_STANDIN_SDC))
+engine_FLOORPLAN_FILES := $(addprefix $(ROOT)/flow/engine/,config.mk geometry.tcl outline.tcl layer_rc.tcl \
+	pins.tcl slices.tcl tapcell.tcl regions.tcl pdn.tcl) $(ROOT)/flow/common/scan_swap.tcl \
+	$(SLICE_LEF) $(SLICE_LIB_SLOW)
+engine_PLACE_FILES := $(ROOT)/flow/engine/config.mk
+
+$(eval $(call level_rules,engine))
+
+# synthesis reads the slice's timing view as a library cell
+$(KEYS)/engine_slice_views.key: FORCE
+	@$(STAMP) $@ "" $(SLICE_LIB_SLOW)
+
+$(BUILD)/engine/synth.v: SLOW_LIBS += $(SLICE_LIB_SLOW)
+$(BUILD)/engine/synth.v: $(KEYS)/engine_slice_views.key
+
+# picture of the placed engine
+doc/images/engine_placed.png: $(BUILD)/engine/place.def
+	DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$(ROOT)/$@ EXTRA_LEFS='$(SLICE_LEF)' \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(ROOT)/flow/engine/picture.tcl

@@ -15,7 +15,8 @@ proc fail {message} {
 }
 
 # unconstrained endpoints
-# Scan inputs stay open until the chains are stitched, and are only counted.
+# Ports without a delay and registers without a clock count as well. Scan
+# inputs stay open until the chains are stitched, and are only counted.
 set open_scan_inputs {}
 foreach inst [$block getInsts] {
     set scan_input [$inst findITerm SI]
@@ -23,7 +24,9 @@ foreach inst [$block getInsts] {
         dict set open_scan_inputs "[string map {\\ {}} [$inst getName]]/SI" 1
     }
 }
-with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
+with_output_to_variable text {
+    check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock
+}
 set unconstrained {}
 foreach line [split $text "\n"] {
     if {[regexp {^\s+(\S+)$} $line -> name] && ![dict exists $open_scan_inputs $name]} {
@@ -31,7 +34,7 @@ foreach line [split $text "\n"] {
     }
 }
 if {[llength $unconstrained]} {
-    fail "[llength $unconstrained] unconstrained endpoints, such as [lrange $unconstrained 0 4]"
+    fail "[llength $unconstrained] unconstrained endpoints or ports, such as [lrange $unconstrained 0 4]"
 }
 puts "scan inputs open until stitching: [dict size $open_scan_inputs]"
 

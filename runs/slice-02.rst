@@ -26,7 +26,7 @@ derates and 30 ps setup uncertainty:
 
 The worst paths run from ``ctrl.restart_3`` into the lanes' 21-bit
 up-projection accumulators (``lanes[*].lane_unit.acc[20:16]``), through a
-ripple chain of 14 full adders. A trial global route on M2 to M6 found no
+ripple chain of 13 full adders. A trial global route on M2 to M6 found no
 overflow (16.9% of the resources used; the tightest gcells, at 99%, lie
 against the pin edge of column 1). The picture shows the lanes grouped in
 the two channels and below the store, with the upper channels nearly empty

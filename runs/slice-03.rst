@@ -31,7 +31,7 @@ lane accumulator, now at 819 ps of arrival:
    ctrl.restart_3$_SDFF_PP0_/QN (SDFHx4_ASAP7_75t_SL)        49.4
    rebuffer984/Y (INVx8_ASAP7_75t_SL), fanout 25              63.4
    _14665_/Y (OR3x1_ASAP7_75t_SL)                            127.0
-   14 x FAx1 carry chain                                     715.6
+   15 x FAx1 carry chain                                     715.6
    lanes[1].lane_unit.acc[20]$_SDFF_PP0_/D                   818.8
    slack                                                      17.1
 

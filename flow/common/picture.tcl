@@ -8,7 +8,7 @@ read_lef $platform/lef/fakeregfile_64x64.lef
 read_def $::env(DEF)
 
 # cells and macros without the grid
-save_image -width 600 \
+save_image -width 400 \
     -display_option [list Nets/Power false] \
     -display_option [list Nets/Ground false] \
     $::env(IMAGE)

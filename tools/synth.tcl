@@ -18,6 +18,9 @@ set_dont_use $::env(SYNTH_DONT_USE)
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+if {$::env(SYNTH_RESETS) ne ""} {
+    set_reset_inputs $::env(SYNTH_RESETS)
+}
 
 # sources
 set parameters {}

@@ -4,14 +4,15 @@ SIMULATOR_EXE ?= $(shell command -v poppy)
 EQUIVALENCE_EXE ?= $(shell command -v eqcheck)
 
 # synthesis of one level
-# $(call synthesize,LEVEL) reads LEVEL_TOP, LEVEL_RTL, LEVEL_PARAMETERS and
-# LEVEL_SDC, and writes build/LEVEL/synth.v with its reports beside it.
+# $(call synthesize,LEVEL) reads LEVEL_TOP, LEVEL_RTL, LEVEL_PARAMETERS,
+# LEVEL_RESETS and LEVEL_SDC, and writes build/LEVEL/synth.v with its reports beside it.
 define synthesize
 	@mkdir -p $(BUILD)/$(1)/synth
 	@echo "synthesis of $(1), log in $(BUILD)/$(1)/synth/synth.log"
 	@SYNTH_TOP='$($(1)_TOP)' \
 	SYNTH_RTL='$($(1)_RTL)' \
 	SYNTH_PARAMETERS='$($(1)_PARAMETERS)' \
+	SYNTH_RESETS='$($(1)_RESETS)' \
 	SYNTH_LIBS='$(SLOW_LIBS)' \
 	SYNTH_DONT_USE='$(DONT_USE)' \
 	SYNTH_SDC='$($(1)_SDC)' \

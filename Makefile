@@ -41,6 +41,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
 slice_TOP := lgu_slice
 slice_RTL = $(sort $(wildcard $(ROOT)/rtl/lib/*.sv) $(wildcard $(ROOT)/rtl/slice/*.sv))
 slice_PARAMETERS := LANES=8
+slice_RESETS := rst_n
 slice_SDC = $(firstword $(wildcard $(ROOT)/constraints/slice_flow.sdc) $(SLICE_STANDIN_SDC))
 slice_FLOORPLAN_FILES := $(addprefix $(ROOT)/flow/slice/,config.mk floorplan.tcl pins.tcl macros.tcl \
 	pdn.tcl check_taps.tcl) $(ROOT)/flow/common/scan_swap.tcl
@@ -58,7 +59,7 @@ $(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(DONT_USE)' $(ORFS_TOOL_VARIABLES)
 
 $(KEYS)/$(1)_synth.key: FORCE
-	@$(STAMP) $$@ "$$($(1)_TOP) $$($(1)_PARAMETERS) $(DONT_USE) $(SLOW_LIBS)" \
+	@$(STAMP) $$@ "$$($(1)_TOP) $$($(1)_PARAMETERS) $$($(1)_RESETS) $(DONT_USE) $(SLOW_LIBS)" \
 		$(ROOT)/tools/synth.tcl $(KEYS)/platform.key $$($(1)_RTL) $$($(1)_SDC)
 
 $(BUILD)/$(1)/synth.v: $(KEYS)/$(1)_synth.key $(PLATFORM_DONE)

@@ -21,7 +21,8 @@ proc port_names {patterns} {
 }
 
 set sequence [concat \
-    [port_names {rst_n bc_*}] \
+    [port_names rst_n] \
+    [port_names {bc_*}] \
     [port_names {wt_*}] \
     [port_names {ro_*}] \
     [port_names {rk_*}] \

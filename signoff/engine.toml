@@ -26,6 +26,13 @@ sdc = ["constraints/engine_func.sdc"]
 name = "shift"
 sdc = ["constraints/engine_shift.sdc"]
 
+# In the functional mode the scan ports keep the tester's share of the period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -112,18 +112,11 @@ module lgu_model (
     logic        next_aborted;
     logic        next_refused;
     logic [15:0] next_tiles_done;
-    logic        next_ack_sync;
-    logic        next_flag_sync;
-    logic        next_active_sync;
     logic        next_read;
     logic [7:0]  next_addr;
-    logic        next_pending;
     logic [31:0] status;
 
     // synchronizers, never reset
-    next_ack_sync    = ack_meta;
-    next_flag_sync   = flag_meta;
-    next_active_sync = active_meta;
     ack_meta    <= core_ack;
     ack_sync    <= ack_meta;
     flag_meta   <= core_flag;
@@ -241,10 +234,10 @@ module lgu_model (
       refused    <= next_refused;
       tiles_done <= next_tiles_done;
 
-      // read data shows the registers as they stand after this edge
-      next_pending = next_req || next_ack_sync || next_flag_sync || next_reset_ack;
-      status = {next_tiles_done, 6'd0, next_refused, next_aborted, 5'd0,
-                next_active_sync, next_pending, next_run_count != 0};
+      // hrdata is a register, so a read sees the block's own registers after this edge
+      // but the synchronizer outputs as they stood before it
+      status = {next_tiles_done, 6'd0, next_refused, next_aborted, 5'd0, active_sync,
+                next_req || ack_sync || flag_sync || next_reset_ack, next_run_count != 0};
       if (next_read) begin
         if (phase_write && phase_word && phase_addr[7:2] == next_addr[7:2] &&
             phase_addr != ADDR_CTRL && phase_addr != ADDR_STATUS)

@@ -857,7 +857,6 @@ module lgu_tb;
     run_t first;
     run_t second;
     run_t third;
-    run_t longest;
     initial_reset(1'b0);
     weight_valid_pct = 90;
     act_valid_pct    = 90;
@@ -881,13 +880,18 @@ module lgu_tb;
     third = make_run(6, 1, 1'b1, 1'b0);
     program_and_start(third);
     wait_idle(20000);
+  endtask
 
-    weight_valid_pct = 100;
-    act_valid_pct    = 100;
-    result_ready_pct = 100;
-    longest = make_run(4096, 1, 1'b0, 1'b1);
-    program_and_start(longest);
+  // about 266,000 cycles, too long for the sign-off runs
+  task automatic test_longest();
+    run_t run;
+    logic [31:0] status;
+    initial_reset(1'b0);
+    run = make_run(4096, 1, 1'b0, 1'b1);
+    program_and_start(run);
     wait_idle(300000);
+    read_status(status);
+    expect_field("TILES_DONE after the longest tile", status, 32'hFFFF_0000, 32'h0001_0000);
   endtask
 
   task automatic core_reset_case(input string where, input run_t run, input int pulse_at);
@@ -1166,6 +1170,7 @@ module lgu_tb;
       "workload":     test_workload();
       "stalls":       test_stalls();
       "tables":       test_tables();
+      "longest":      test_longest();
       "core_reset":   test_core_reset();
       "fabric_reset": test_fabric_reset();
       "both_resets":  test_both_resets();

@@ -46,8 +46,13 @@ reason = "a slave without wait states that answers only OKAY"
 
 [[allow]]
 what = "unread_input"
-names = ["hburst", "hprot", "hmastlock"]
-reason = "AHB-Lite signals that a slave without wait states or protection does not use"
+names = ["hburst", "hprot", "hmastlock", "htrans[0]"]
+reason = "AHB-Lite signals that a slave without wait states or protection does not use, and the bit that tells a sequential transfer from a non-sequential one"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[21]", "hwdata[22]", "hwdata[29]", "hwdata[30]"]
+reason = "bits that no register field of the register map holds"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -394,6 +394,9 @@ module lgu_tb;
 
   bit weight_take = 1'b0;
   bit act_take = 1'b0;
+  bit compare_core = 1'b0;
+  bit compare_fabric = 1'b0;
+  bit read_phase = 1'b0;
 
   task automatic abandon_streams();
     weight_run   = runs.size();
@@ -458,7 +461,7 @@ module lgu_tb;
   // result sink, checked against the matrices
   always @(negedge clk) begin
     res_ready = !result_blocked && xorshift(result_random) % 100 < result_ready_pct;
-    if (res_ready && dut_res_valid === 1'b1) begin
+    if (compare_core && res_ready && dut_res_valid === 1'b1) begin
       if (result_run >= runs.size()) begin
         fail("result beat with no run outstanding");
       end else begin
@@ -493,12 +496,20 @@ module lgu_tb;
   end
 
   // compare every output with the model
-  bit compare_core = 1'b0;
-  bit compare_fabric = 1'b0;
-  bit read_phase = 1'b0;
+
+  // from a random start the core's outputs mean nothing until edge 5 of the first core reset
+  bit core_reset_sampled = 1'b0;
+  int core_reset_edges = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      core_reset_sampled = 1'b1;
+    if (core_reset_sampled && core_reset_edges < 5)
+      core_reset_edges++;
+  end
 
   always @(negedge clk) begin
-    if (model.seen_reset)
+    if (core_reset_edges >= 5)
       compare_core = 1'b1;
     if (compare_core) begin
       if (dut_wgt_ready !== model_wgt_ready)

@@ -261,7 +261,16 @@ status bit, to 0.
 An address phase is taken at an hclk edge where ``hsel``, ``hready`` and
 ``htrans[1]`` are high. A write takes effect at the end of its data phase,
 so a read in the next address phase returns the new value. ``hrdata`` is
-valid during the data phase and is 0 outside a read data phase.
+loaded at the edge that takes the address phase, is valid during the data
+phase and is 0 outside a read data phase. A read returns the register
+block's own registers as they are after that edge, and the bits that come
+from the core (CORE_ACTIVE and the core's part of PENDING) as they were
+before it. Only word reads are defined.
+
+Where two updates of one field meet at an edge, a START that clears
+TILES_DONE wins over a tile that ends, ABORTED set by a core reset wins over
+a write that clears it, and the run count does not go below 0 (a run that
+ends after a fabric reset has cleared the count leaves it at 0).
 
 Runs and the START handshake
 ----------------------------
@@ -384,6 +393,14 @@ TILES_DONE counts from 0.
 
 When both resets are applied, the register block keeps PENDING high until
 the core's reset has been handled, a few clock cycles after both have ended.
+PENDING rises at most four hclk cycles after a core reset has acted, so
+after ``rst_n`` alone software waits that long before it polls PENDING.
+
+At power-up every register holds an unknown value, including the
+synchronizers between the two clocks, which have no reset. Both resets must
+then be low together for at least 6 hclk cycles (15 ns), so that the core's
+reset has acted and its reset values have passed the synchronizers before
+``hresetn`` rises.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -397,6 +414,10 @@ the core's reset has been handled, a few clock cycles after both have ended.
    * - ``hresetn``
      - 2 hclk cycles
      - every fabric register is reset in one cycle; one more for margin
+   * - both, at power-up
+     - 6 hclk cycles (15 ns) together
+     - the core reset acts after five clk edges and its values then cross
+       three hclk stages
 
 After either reset, software reads STATUS until PENDING is 0 before it
 writes START. An AHB-Lite access in the first hclk cycle after ``hresetn``

@@ -776,17 +776,11 @@ module lgu_tb;
   task automatic initial_reset(input bit minimum);
     rst_n   = 1'b0;
     hresetn = 1'b0;
+    // power-up minimum: both low together for 6 hclk cycles
     if (minimum) begin
-      fork
-        begin
-          repeat (4) @(negedge clk);
-          rst_n = 1'b1;
-        end
-        begin
-          repeat (2) @(negedge hclk);
-          hresetn = 1'b1;
-        end
-      join
+      repeat (6) @(negedge hclk);
+      rst_n   = 1'b1;
+      hresetn = 1'b1;
     end else begin
       repeat (16) @(negedge clk);
       fabric_align();

@@ -122,3 +122,5 @@ clean:
 	rm -rf $(addprefix $(BUILD)/flow_slice/,results logs reports objects)
 
 FORCE:
+
+include $(ROOT)/flow/ci.mk

@@ -1,0 +1,102 @@
+# continuous integration
+# make ci runs every step, the independent ones side by side, and fails at
+# the end if any step failed. Each step leaves its log and its verdict
+# with the time taken under build/ci.
+include $(ROOT)/tools/equivalence.mk
+
+CI_DIR := $(BUILD)/ci
+CI_SIGNOFF := $(CI_DIR)/signoff
+CI_JOBS ?= 6
+CI_SIGNOFF_CORES ?= 4
+SIGNOFF ?= signoff
+
+CI_STEPS := slice-bench engine-bench slice-mutants engine-mutants slice-flow slice-equivalence \
+	slice-early engine-early slice-targets
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+ci:
+	@rm -rf $(CI_DIR)/steps
+	@mkdir -p $(CI_DIR)/steps
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) $(addprefix ci-,$(CI_STEPS)); \
+	status=$$?; \
+	echo; \
+	for step in $(CI_STEPS); do \
+		cat $(CI_DIR)/steps/$$step 2>/dev/null || printf '%-20s not run\n' $$step; \
+	done; \
+	echo "total $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# one step
+# $(call ci_step,NAME,COMMAND) runs COMMAND with its output in
+# build/ci/NAME.log and writes the verdict and the time taken.
+define ci_step
+	@mkdir -p $(CI_DIR)/steps
+	@echo "start $(1)"
+	@start=$$(date +%s); \
+	( $(2) ) > $(CI_DIR)/$(1).log 2>&1; \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status = 0 ]; then verdict=pass; else verdict=FAIL; fi; \
+	printf '%-20s %-5s %5d s\n' $(1) $$verdict $$seconds > $(CI_DIR)/steps/$(1); \
+	cat $(CI_DIR)/steps/$(1); \
+	if [ $$status != 0 ]; then tail -25 $(CI_DIR)/$(1).log; fi; \
+	exit $$status
+endef
+
+# bench and mutants on the RTL of both levels
+ci-slice-bench:
+	$(call ci_step,slice-bench,$(SIGNOFF) run signoff/slice.toml --only lock$(ci_comma)design$(ci_comma)bench \
+		-j $(CI_SIGNOFF_CORES) --out $(CI_SIGNOFF)/slice-bench)
+
+ci-engine-bench:
+	$(call ci_step,engine-bench,$(SIGNOFF) run signoff/engine.toml --only lock$(ci_comma)design$(ci_comma)bench \
+		-j $(CI_SIGNOFF_CORES) --out $(CI_SIGNOFF)/engine-bench)
+
+ci-slice-mutants:
+	$(call ci_step,slice-mutants,$(SIGNOFF) run signoff/slice.toml --only mutants \
+		-j $(CI_SIGNOFF_CORES) --out $(CI_SIGNOFF)/slice-mutants)
+
+ci-engine-mutants:
+	$(call ci_step,engine-mutants,$(SIGNOFF) run signoff/engine.toml --only mutants \
+		-j $(CI_SIGNOFF_CORES) --out $(CI_SIGNOFF)/engine-mutants)
+
+# slice flow through placement
+# ci-place checks the globally placed database, which is kept for the
+# equivalence check before the placement stage writes over it.
+ci-slice-flow:
+	$(call ci_step,slice-flow,$(MAKE) --no-print-directory ci-place \
+		&& cp $(slice_RESULTS)/3_3_place_gp.odb $(CI_DIR)/slice_place_gp.odb \
+		&& $(MAKE) --no-print-directory $(BUILD)/slice/place.def)
+
+# equivalence of the globally placed slice with its RTL
+slice_CLOCKS := clk
+
+ci-slice-equivalence: ci-slice-flow
+	$(call ci_step,slice-equivalence,$(MAKE) --no-print-directory ci-slice-equivalence-run)
+
+.PHONY: ci-slice-equivalence-run
+ci-slice-equivalence-run:
+	$(call equivalence_check,slice,$(CI_DIR)/slice_place_gp.odb,$(CI_DIR)/equivalence_slice)
+
+# early sign-off of the constraints
+# The slice is judged on its placed DEF. The engine has no placed DEF in
+# this run, because its flow needs the slice's abstract, so its
+# synthesized netlist is judged. Its synthesis waits for the slice flow,
+# which builds the shared platform copy.
+ci-slice-early: ci-slice-flow
+	$(call ci_step,slice-early,$(SIGNOFF) run signoff/slice.toml --early $(BUILD)/slice/place.def \
+		-j $(CI_SIGNOFF_CORES) --out $(CI_SIGNOFF)/slice-early)
+
+ci-engine-early: ci-slice-flow
+	$(call ci_step,engine-early,$(MAKE) --no-print-directory $(BUILD)/engine/synth.v \
+		&& $(SIGNOFF) run signoff/engine.toml --early $(BUILD)/engine/synth.v \
+		-j $(CI_SIGNOFF_CORES) --out $(CI_SIGNOFF)/engine-early)
+
+# floorplan and scan targets of the placed slice
+ci-slice-targets: ci-slice-flow
+	$(call ci_step,slice-targets,CHECK_LEVEL=slice CHECK_DEF=$(BUILD)/slice/place.def \
+		$(LAYOUT_SCRIPT) $(ROOT)/scripts/check_targets.tcl)
+
+ci_comma := ,

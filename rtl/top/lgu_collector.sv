@@ -132,7 +132,20 @@ module lgu_collector (
   end
 
   // output register
-  logic output_clk;
+  logic         output_clk;
+  logic [255:0] head;
+
+  always_comb begin
+    case (read_pointer)
+      3'd0: head = entries[0];
+      3'd1: head = entries[1];
+      3'd2: head = entries[2];
+      3'd3: head = entries[3];
+      3'd4: head = entries[4];
+      3'd5: head = entries[5];
+      default: head = entries[6];
+    endcase
+  end
 
   lgu_clock_gate u_output_gate (
     .clk       (clk),
@@ -146,7 +159,7 @@ module lgu_collector (
     if (core_reset)
       res_data <= '0;
     else
-      res_data <= entries[read_pointer];
+      res_data <= head;
   end
 
   always_ff @(posedge clk) begin

@@ -38,13 +38,11 @@ module lgu_distributor (
   logic         wgt_use;
   logic [255:0] wgt_head;
   logic [2:0]   wgt_count;
-  logic [2:0]   wgt_count_next;
   logic         act_push;
   logic         act_take;
   logic [63:0]  act_head;
   logic [63:0]  act_second;
   logic [2:0]   act_count;
-  logic [2:0]   act_count_next;
 
   assign wgt_push = wgt_valid && wgt_ready;
   assign act_push = act_valid && act_ready;
@@ -62,8 +60,7 @@ module lgu_distributor (
     .pop        ({1'b0, wgt_use}),
     .head       (wgt_head),
     .second     (),
-    .count      (wgt_count),
-    .count_next (wgt_count_next)
+    .count      (wgt_count)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -78,8 +75,7 @@ module lgu_distributor (
     .pop        ({act_take, 1'b0}),
     .head       (act_head),
     .second     (act_second),
-    .count      (act_count),
-    .count_next (act_count_next)
+    .count      (act_count)
   );
 
   // accepted weight beats, counted against the run's total
@@ -128,10 +124,12 @@ module lgu_distributor (
   logic [15:0] act_accept_tile;
   logic        act_accept_done;
   logic        act_tile_last;
+  logic        act_run_last;
   logic        act_done_next;
 
   assign act_tile_last = act_accept_count == {length, 1'b1};
-  assign act_done_next = !run_start && (act_accept_done || (act_push && act_tile_last && act_accept_tile == tiles));
+  assign act_run_last = act_tile_last && act_accept_tile == tiles;
+  assign act_done_next = !run_start && (act_accept_done || (act_push && act_run_last));
 
   always_ff @(posedge clk) begin
     if (core_reset || run_start) begin
@@ -158,9 +156,26 @@ module lgu_distributor (
     end
   end
 
+  // Both outcomes of the current transfer are formed first, so that the late valid inputs only select one.
+  logic        ready_base;
+  logic [2:0]  wgt_count_kept;
+  logic [2:0]  act_count_kept;
+  logic        wgt_ready_pushed;
+  logic        wgt_ready_kept;
+  logic        act_ready_pushed;
+  logic        act_ready_kept;
+
+  assign ready_base = !reset_seen && active_next;
+  assign wgt_count_kept = wgt_count - {2'b00, wgt_use};
+  assign act_count_kept = act_count - {act_take, 1'b0};
+  assign wgt_ready_pushed = ready_base && (run_start || (!wgt_accept_done && !wgt_accept_last)) && wgt_count_kept <= 3'd1;
+  assign wgt_ready_kept = ready_base && !(wgt_accept_done && !run_start) && wgt_count_kept <= 3'd2;
+  assign act_ready_pushed = ready_base && (run_start || (!act_accept_done && !act_run_last)) && act_count_kept <= 3'd1;
+  assign act_ready_kept = ready_base && !(act_accept_done && !run_start) && act_count_kept <= 3'd2;
+
   always_ff @(posedge clk) begin
-    wgt_ready <= !reset_seen && active_next && !wgt_done_next && wgt_count_next <= 3'd2;
-    act_ready <= !reset_seen && active_next && !act_done_next && act_count_next <= 3'd2;
+    wgt_ready <= (wgt_valid && wgt_ready) ? wgt_ready_pushed : wgt_ready_kept;
+    act_ready <= (act_valid && act_ready) ? act_ready_pushed : act_ready_kept;
   end
 
   // use pointer, the next beat of the tile to leave the weight buffer

@@ -9,13 +9,13 @@ module lgu_input_buffer #(
   input  logic [1:0]       pop,
   output logic [WIDTH-1:0] head,
   output logic [WIDTH-1:0] second,
-  output logic [2:0]       count,
-  output logic [2:0]       count_next
+  output logic [2:0]       count
 );
 
   logic [1:0]       write_pointer;
   logic [1:0]       read_pointer;
   logic [WIDTH-1:0] entries [4];
+  logic [2:0]       count_next;
 
   assign count_next = count + {2'b00, push} - {1'b0, pop};
   assign head = entries[read_pointer];

@@ -81,16 +81,20 @@ ci-slice-equivalence-run:
 	$(call equivalence_check,slice,$(CI_DIR)/slice_place_gp.odb,$(CI_DIR)/equivalence_slice)
 
 # early sign-off of the constraints
-# The slice is judged on its placed DEF. The engine has no placed DEF in
-# this run, because its flow needs the slice's abstract, so its
-# synthesized netlist is judged. Its synthesis waits for the slice flow,
-# which builds the shared platform copy.
+# The slice is judged on its placed DEF. The engine has no placed DEF here,
+# because its flow needs the slice's routed abstract, so its synthesized
+# netlist is judged. Its synthesis reads a timing view of the placed slice
+# in place of the routed one.
 ci-slice-early: ci-slice-flow
 	$(call ci_step,slice-early,$(SIGNOFF) run signoff/slice.toml --early $(BUILD)/slice/place.def \
 		-j $(CI_SIGNOFF_CORES) --out $(CI_SIGNOFF)/slice-early)
 
+CI_SLICE_VIEW := $(CI_DIR)/lgu_slice_placed_slow.lib
+
 ci-engine-early: ci-slice-flow
-	$(call ci_step,engine-early,$(MAKE) --no-print-directory $(BUILD)/engine/synth.v \
+	$(call ci_step,engine-early,DATABASE=$(BUILD)/slice/place.odb SDC=$(slice_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+		LIBERTY=$(CI_SLICE_VIEW) $(LAYOUT_SCRIPT) $(ROOT)/scripts/placed_view.tcl \
+		&& $(MAKE) --no-print-directory $(BUILD)/engine/synth.v SLICE_STANDIN_LIB=$(CI_SLICE_VIEW) \
 		&& $(SIGNOFF) run signoff/engine.toml --early $(BUILD)/engine/synth.v \
 		-j $(CI_SIGNOFF_CORES) --out $(CI_SIGNOFF)/engine-early)
 

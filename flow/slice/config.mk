@@ -16,6 +16,12 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
+# corners
+# The register file has a typical view only, which both corners read.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # floorplan
 export SLICE_UTILIZATION = 0.52
 export SLICE_CHANNEL_WIDTH = 16.4
@@ -23,6 +29,7 @@ export SLICE_MIN_ROW_LENGTH = 14.5
 export CORE_MARGIN = 1.08
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
+export MACRO_GAP = 0.216
 export PRE_FLOORPLAN_TCL = $(SLICE_FLOW)/floorplan.tcl
 export FOOTPRINT_TCL = $(SLICE_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
@@ -33,7 +40,7 @@ export PDN_M5_WIDTH = 0.12
 export PDN_M5_SPACING = 0.072
 export PDN_M5_PITCH = 5.4
 export PDN_M5_OFFSET = 0.3
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M6
 
 include $(SLICE_FLOW)/place.mk
+include $(SLICE_FLOW)/cts.mk
+include $(SLICE_FLOW)/route.mk

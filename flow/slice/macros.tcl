@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set channel $::env(SLICE_CHANNEL_WIDTH)
+set gap $::env(MACRO_GAP)
 
 set macros {}
 foreach inst [$block getInsts] {
@@ -35,10 +36,10 @@ set core_yhi [expr {double([$core yMax]) / $dbu}]
 # the width.
 set halo $::env(MACRO_ROWS_HALO_X)
 set core_width [expr {$core_xhi - $core_xlo}]
-set strip [expr {($core_width - 4 * $macro_width - 2 * $channel) / 2}]
+set strip [expr {($core_width - 4 * $macro_width - 2 * $channel - $gap) / 2}]
 if {$strip < $::env(SLICE_MIN_ROW_LENGTH) + $halo} {
     set strip 0
-    set channel [expr {($core_width - 4 * $macro_width) / 2}]
+    set channel [expr {($core_width - 4 * $macro_width - $gap) / 2}]
 }
 if {$channel < $::env(SLICE_MIN_ROW_LENGTH) + 2 * $halo} {
     utl::error FLW 923 "channels of [format %.2f $channel] um are too narrow for taps"
@@ -58,8 +59,8 @@ set west [expr {$core_xlo + $strip}]
 set column_x [list \
     $west \
     [expr {$west + $macro_width + $channel}] \
-    [expr {$west + 2 * $macro_width + $channel}] \
-    [expr {$west + 3 * $macro_width + 2 * $channel}]]
+    [expr {$west + 2 * $macro_width + $channel + $gap}] \
+    [expr {$west + 3 * $macro_width + 2 * $channel + $gap}]]
 set column_orient {MY R0 MY R0}
 
 foreach column {0 1 2 3} {
@@ -67,7 +68,7 @@ foreach column {0 1 2 3} {
     set y [expr {$core_yhi}]
     foreach bank {0 1} {
         set inst [dict get $macros $column $bank]
-        set y [snap_down [expr {$y - $macro_height}] 0 $track_pitch]
+        set y [snap_down [expr {$y - $macro_height - ($bank ? $gap : 0)}] 0 $track_pitch]
         place_macro -macro_name [$inst getName] -location [list $x $y] \
             -orientation [lindex $column_orient $column] -exact
         $inst setPlacementStatus FIRM

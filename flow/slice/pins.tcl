@@ -35,6 +35,7 @@ foreach port [get_ports *] {
 }
 
 # free M5 tracks
+# Pins stand on the M5 track grid, or the router cannot reach them.
 # Tracks under the M5 supply straps are left out, so that every pin can
 # leave the edge straight on its own layer.
 set layer [[ord::get_db_tech] findLayer M5]
@@ -43,9 +44,11 @@ set width [expr {double([$layer getWidth]) / $dbu}]
 set strap_pitch $::env(PDN_M5_PITCH)
 set strap_start [expr {$core_xlo + $::env(PDN_M5_OFFSET) - 0.1}]
 set strap_end [expr {$strap_start + 2 * $::env(PDN_M5_WIDTH) + $::env(PDN_M5_SPACING) + 0.2}]
+set track_origin [expr {double([lindex [[$block findTrackGrid $layer] getGridX] 0]) / $dbu}]
 set tracks {}
 set edge_gap 2.0
-for {set x [expr {$die_xlo + $edge_gap}]} {$x < $die_xhi - $edge_gap} {set x [expr {$x + $pitch}]} {
+set first [expr {$track_origin + ceil(($die_xlo + $edge_gap - $track_origin) / $pitch) * $pitch}]
+for {set x $first} {$x < $die_xhi - $edge_gap} {set x [expr {$x + $pitch}]} {
     set phase [expr {fmod($x - $core_xlo + $strap_pitch, $strap_pitch) + $core_xlo}]
     if {$phase >= $strap_start && $phase <= $strap_end} {
         continue

@@ -1,0 +1,108 @@
+# macro clocks on the register tree
+# Each macro gets a strong buffer of its own, fed two levels above the
+# nearest leaf that clocks registers without a clock gate in between. The
+# macro's two clock pins load it like a cluster of flops (25 fF each), and
+# the buffer stands in for the leaf level and the clock gates, so the
+# macro is clocked with the flops around it.
+set block [ord::get_db_block]
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+proc ungated {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] findMTerm SI] ne "NULL"} {
+            incr registers
+        }
+    }
+    set driver [driver_of $net]
+    if {!$registers || $driver eq "NULL" || ![ungated $net]} {
+        continue
+    }
+    if {![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    lassign [$driver getAvgXY] found x y
+    lappend leaves [list $driver $x $y]
+}
+if {![llength $leaves]} {
+    utl::error FLW 962 "no leaf of the register tree found"
+}
+
+set macro_pins {}
+foreach iterm $::slice_macro_clocks {
+    dict lappend macro_pins [[$iterm getInst] getName] $iterm
+}
+set store_buffer [[ord::get_db] findMaster $::env(STORE_CLOCK_BUFFER)]
+set index 0
+dict for {name pins} $macro_pins {
+    lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+    set best {}
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign $leaf driver x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $driver
+            set best_distance $distance
+        }
+    }
+    set leaf_buffer [$best getInst]
+    set feed [[$leaf_buffer findITerm A] getNet]
+    set upper [driver_of $feed]
+    if {$upper ne "NULL" && [regexp {^BUF} [[[$upper getInst] getMaster] getName]]} {
+        set feed [[[$upper getInst] findITerm A] getNet]
+    }
+    set buffer [odb::dbInst_create $block $store_buffer "store_clock_buffer_$index"]
+    set clock [odb::dbNet_create $block "store_clock_$index"]
+    $clock setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $clock
+    foreach iterm $pins {
+        $iterm connect $clock
+    }
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 963 "$name clocked by [$buffer getName] from [$feed getName]"
+    incr index
+}
+detailed_placement
+
+# port budgets from the built tree
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# setup and hold repair
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

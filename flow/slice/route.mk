@@ -1,0 +1,3 @@
+# routing on M2 to M6, M1 for pin access
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

@@ -4,3 +4,5 @@ slice-02,slice,577600f,detailed placement,34.3,0,52.3,0 (trial global route),not
 ci-01,slice,f087dff,global placement (check failed on a misspelt constraint),,,,,,,ci-01.rst
 slice-03,slice,f087dff,detailed placement,17.1,0,47.2,0 (trial global route),not run,3674 (54%),slice-03.rst
 slice-04,slice,f087dff,detailed placement,11.1,0,42.9,,not run,3673 (53%),
+engine-01,engine,working tree before 27a2ceb,global placement (failed GPL-0303),,,,,,,engine-01.rst
+engine-02,engine,working tree before 27a2ceb,detailed placement (provisional slice abstract),-890,-6047945,,,not run,,engine-01.rst

@@ -94,7 +94,8 @@ CI_SLICE_VIEW := $(CI_DIR)/lgu_slice_placed_slow.lib
 ci-engine-early: ci-slice-flow
 	$(call ci_step,engine-early,DATABASE=$(BUILD)/slice/place.odb SDC=$(slice_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 		LIBERTY=$(CI_SLICE_VIEW) $(LAYOUT_SCRIPT) $(ROOT)/scripts/placed_view.tcl \
-		&& $(MAKE) --no-print-directory $(BUILD)/engine/synth.v SLICE_STANDIN_LIB=$(CI_SLICE_VIEW) \
+		&& $(MAKE) --no-print-directory $(BUILD)/engine/synth.v \
+		SLICE_LIB_SLOW=$(firstword $(wildcard $(BUILD)/slice/lgu_slice_slow.lib) $(CI_SLICE_VIEW)) \
 		&& $(SIGNOFF) run signoff/engine.toml --early $(BUILD)/engine/synth.v \
 		-j $(CI_SIGNOFF_CORES) --out $(CI_SIGNOFF)/engine-early)
 

@@ -222,6 +222,24 @@ edge. The entries then leave the chain in slice order, one per cycle, and
 enter the result buffer at edges F + 5 + s. The buffer has seven entries and
 the output register. Credits return to the sequencer through two stages.
 
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+Every slice input is driven straight from a top register: the spine stage
+or the reset distribution stage at the slice's column. Every slice output
+is captured by a top register beside the slice's pins: the collector's
+column register or the gather's return stage. Each side of the boundary
+therefore holds one register, the pin and a few micrometres of wire, with
+no logic, and both registers are clocked at the same latency. At SS a scan
+flip-flop needs about 70 to 105 ps from clock to output into a 5 fF load and
+about 40 ps of setup, so one such stage needs well under 200 ps of the
+879 ps left after the 30 ps setup uncertainty. The top's share is set to
+250 ps for inputs (clock to output of the spine register and the wire) and
+for outputs (the wire and the setup of the top register), which leaves the
+slice 629 ps for its own paths from and to its pins. Minimum delays are 0 ps,
+as at the engine's ports. In the shift mode every slice port takes half of
+the 10 ns period.
+
 Clocks, resets and modes
 ------------------------
 

@@ -6,11 +6,13 @@ include $(ROOT)/tools/equivalence.mk
 
 CI_DIR := $(BUILD)/ci
 CI_SIGNOFF := $(CI_DIR)/signoff
-CI_JOBS ?= 6
-CI_SIGNOFF_CORES ?= 4
+CI_JOBS ?= 9
+CI_SIGNOFF_CORES ?= 2
+CI_MUTANT_CORES ?= 4
 SIGNOFF ?= signoff
 
-CI_STEPS := slice-bench engine-bench slice-mutants engine-mutants slice-flow slice-equivalence \
+# longest first
+CI_STEPS := engine-mutants slice-mutants slice-flow engine-bench slice-bench slice-equivalence \
 	slice-early engine-early slice-targets
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
@@ -56,11 +58,11 @@ ci-engine-bench:
 
 ci-slice-mutants:
 	$(call ci_step,slice-mutants,$(SIGNOFF) run signoff/slice.toml --only mutants \
-		-j $(CI_SIGNOFF_CORES) --out $(CI_SIGNOFF)/slice-mutants)
+		-j $(CI_MUTANT_CORES) --out $(CI_SIGNOFF)/slice-mutants)
 
 ci-engine-mutants:
 	$(call ci_step,engine-mutants,$(SIGNOFF) run signoff/engine.toml --only mutants \
-		-j $(CI_SIGNOFF_CORES) --out $(CI_SIGNOFF)/engine-mutants)
+		-j $(CI_MUTANT_CORES) --out $(CI_SIGNOFF)/engine-mutants)
 
 # slice flow through placement
 # ci-place checks the globally placed database, which is kept for the

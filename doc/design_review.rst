@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed twice before design work by reviewers who had no part
+in it and worked from the requirements and the plan alone. Each finding
+below is a failing case that the reviewer worked through. The fix is the
+change made to the plan; the last column names the test or run that covers
+it. Runs that have not been made yet are marked as planned.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Stream framing depended on a table taken asynchronously. Disabling a
+       token during tile n changed the beat count of tile n or n+1
+       depending on when the core took the table, and every later beat was
+       misassigned.
+     - high
+     - Every token's A and B beats stay in the stream, so the format depends
+       on K alone. The engine works in runs, and K, the tables and the tile
+       count are copied only at START, only while the core is idle.
+     - Bench runs ``tables`` and ``workload`` (see below).
+   * - DR-2
+     - An AHB-Lite access in the first cycle after ``hresetn`` was lost
+       behind a two-stage reset synchronizer, and ready low in reset broke
+       AHB-Lite.
+     - high
+     - ``hresetn`` is the register block's synchronous reset; ``hreadyout``
+       is always high.
+     - Bench run ``fabric_reset``; protocol assertions in every run.
+   * - DR-3
+     - A core reset alone left the core on reset-value tables while the
+       register block showed the committed ones, so the next tile was
+       misframed.
+     - high
+     - A core reset ends the run; the core stays idle with both ready
+       outputs low until the next START, and ABORTED is set.
+     - Bench run ``core_reset``.
+   * - DR-4
+     - A fabric reset during a pending commit corrupted the core's copy of
+       the tables.
+     - medium
+     - A holding register that only START loads and no reset clears feeds
+       the core, with a four-phase request and acknowledge.
+     - Bench run ``fabric_reset`` (``hresetn`` in each cycle of the
+       handshake).
+   * - DR-5
+     - ASAP7 has no scan flip-flop with a clear, so registers with an
+       asynchronous reset could not be scanned.
+     - medium
+     - Synchronous resets everywhere. After the second review no flip-flop
+       has an asynchronous clear. Clock gates are forced open in reset, and
+       the don't-use list keeps SDF* and ICG*.
+     - Placed netlists of both levels (scan flops swapped in); the scan
+       shift simulation through every chain is planned with the stitched
+       chains.
+   * - DR-6
+     - The IR analysis would charge each macro its placeholder internal
+       power plus the stated 1.8 mW.
+     - high
+     - The run-time copy of the macro Liberty has no internal power; the
+       1.8 mW is added as the stated macro power at the slice level. Bumps
+       are modelled as VDD and VSS on 40 um grids offset by 20 um.
+     - Planned: slice and engine sign-off power and IR reports.
+   * - DR-7
+     - With M5 straps only over the macros, lane rows between two M6 straps
+       had no via path to the M6 supply pins.
+     - high
+     - M5 straps across the whole slice core, crossing the macros too.
+     - Slice floorplan and placement; planned: the slice's grid check and
+       IR drop in sign-off.
+   * - DR-8
+     - The clock insertion budget was met only by luck: about 550 ps of the
+       600 ps limit with RVT repeaters and a stock slice tree.
+     - medium
+     - LVT trunk and H-tree on M6 and M7 with a double-width rule; slice
+       tree built with M5's wire resistance, at most 250 ps.
+     - Planned: insertion delay and skew measured flat on the routed
+       engine.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - A START queued during run 1 ran by itself after a core reset and took
+       the rest of run 1's beats as its own. The same happened when the
+       reset fell after the core had copied the holding register but before
+       the request fell.
+     - high
+     - The core keeps a reset flag and takes no request while it is set.
+       The register block, on seeing it, drops its request, so a pending or
+       queued START is discarded and ABORTED is set.
+     - Bench run ``core_reset`` (queued START, then ``rst_n``).
+   * - R2-2
+     - The asynchronous assertion of ``rst_n`` reached the ready registers
+       through the synchronizer's asynchronous clear and could make them
+       metastable, and a beat could be accepted at the edge where the
+       buffer behind it was reset.
+     - high
+     - Both edges of ``rst_n`` are synchronized by plain flip-flops. The
+       ready outputs fall two edges before any other register is reset, so
+       no beat is accepted by logic in reset.
+     - Bench run ``core_reset``; sign-off crossings check of the reset
+       synchronizer.
+   * - R2-3
+     - The port budgets could not be met against the clock pin when the
+       port registers sit about 450 ps behind it, and the plan did not say
+       which clock reference the budgets assume.
+     - medium
+     - The budgets count from the mean clock arrival at the engine's port
+       registers. Integration must clock the neighbours' registers at the
+       same latency, within the stated tolerance.
+     - Sign-off timing (port budgets from the mean arrival, and the clocks
+       check of port registers); planned on the routed engine.
+   * - R2-4
+     - The engine IR analysis seemed to have no current for the slices, so
+       its 2% share could pass with the top's current alone.
+     - high
+     - No change. Sign-off charges a hardened block with the power of its
+       own run, which includes the 8 x 1.8 mW of its macros.
+     - Planned: the first full engine run, whose power report must equal
+       the top plus eight slices.
+   * - R2-5
+     - A one-cycle core reset released the collector before the slices,
+       which still held old results, so every later result was shifted.
+     - high
+     - Every core register is reset at the same edge through equal
+       distribution stages, and ``rst_n`` has a minimum low time of four
+       clock cycles.
+     - Bench runs ``core_reset`` and ``both_resets`` at the minimum length.
+   * - R2-6
+     - A STATUS read right after START returned idle from before the run.
+     - medium
+     - BUSY is a run count in the register block, set when START is
+       accepted and cleared by the completion of that run.
+     - Bench run ``registers`` (STATUS read right after START).

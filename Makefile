@@ -45,7 +45,9 @@ slice_RESETS := rst_n
 slice_SDC = $(firstword $(wildcard $(ROOT)/constraints/slice_flow.sdc) $(SLICE_STANDIN_SDC))
 slice_FLOORPLAN_FILES := $(addprefix $(ROOT)/flow/slice/,config.mk floorplan.tcl pins.tcl macros.tcl \
 	pdn.tcl check_taps.tcl) $(ROOT)/flow/common/scan_swap.tcl
-slice_PLACE_FILES := $(ROOT)/flow/slice/place.mk
+slice_PLACE_FILES := $(ROOT)/flow/slice/place.mk $(ROOT)/flow/common/scan_stitch.tcl
+slice_CTS_FILES := $(addprefix $(ROOT)/flow/slice/,cts.mk clock_tree_start.tcl clock_tree_repair.tcl)
+slice_ROUTE_FILES := $(ROOT)/flow/slice/route.mk
 
 # stage rules of one level
 # $(call level_rules,LEVEL) gives build/LEVEL/synth.v, floorplan.odb,
@@ -95,7 +97,60 @@ $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(1)-place: $(BUILD)/$(1)/place.def
 endef
 
+# later stages of a hardened level
+# $(call layout_rules,LEVEL) gives build/LEVEL/cts.odb, route.odb, the final
+# database, DEF, netlist and GDS, and the abstract and timing views.
+define layout_rules
+$(KEYS)/$(1)_cts.key: FORCE
+	@$(STAMP) $$@ "" $(BUILD)/$(1)/place.odb $$($(1)_CTS_FILES)
+
+$(BUILD)/$(1)/cts.odb: $(KEYS)/$(1)_cts.key $(BUILD)/$(1)/place.odb
+	$$($(1)_ORFS) do-cts
+	cp $$($(1)_RESULTS)/4_cts.odb $$@
+
+$(KEYS)/$(1)_route.key: FORCE
+	@$(STAMP) $$@ "" $(BUILD)/$(1)/cts.odb $$($(1)_ROUTE_FILES)
+
+$(BUILD)/$(1)/route.odb: $(KEYS)/$(1)_route.key $(BUILD)/$(1)/cts.odb
+	$$($(1)_ORFS) do-route
+	cp $$($(1)_RESULTS)/5_route.odb $$@
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/route.odb
+	$$($(1)_ORFS) do-finish
+	cp $$($(1)_RESULTS)/6_final.def $(BUILD)/$(1)/final.def
+	cp $$($(1)_RESULTS)/6_final.v $(BUILD)/$(1)/final.v
+	cp $$($(1)_RESULTS)/6_final.sdc $(BUILD)/$(1)/final.sdc
+	cp $$($(1)_RESULTS)/scan_chains.txt $(BUILD)/$(1)/scan_chains.txt
+	cp $$($(1)_RESULTS)/6_final.odb $$@
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb
+	$$($(1)_ORFS) do-gds
+	cp $$($(1)_RESULTS)/6_final.gds $$@
+
+$(BUILD)/$(1)/$$($(1)_TOP)_%.lib: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/write_views.tcl
+	DATABASE=$$< SDC=$$($(1)_SDC) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$* \
+	VIEW_LIBERTY=$$@ VIEW_WORK=$(BUILD)/$(1)/views_$$* $(LAYOUT_SCRIPT) $(ROOT)/flow/common/write_views.tcl \
+		> $(BUILD)/$(1)/views_$$*.log 2>&1 || { tail -20 $(BUILD)/$(1)/views_$$*.log; exit 1; }
+
+$(BUILD)/$(1)/$$($(1)_TOP).lef: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/write_abstract.tcl
+	DATABASE=$$< LEF=$$@ $(LAYOUT_SCRIPT) $(ROOT)/flow/common/write_abstract.tcl
+
+$(BUILD)/$(1)/scan_shift.log: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/scan_shift.sh \
+		$(ROOT)/flow/$(1)/scan_shift_tb.sv
+	$(ROOT)/flow/common/scan_shift.sh $(BUILD)/$(1)/final.v $(ROOT)/flow/$(1)/scan_shift_tb.sv \
+		$(PLATFORM_DIR) $(BUILD)/$(1)/scan_shift > $$@.new 2>&1 || { tail -20 $$@.new; exit 1; }
+	mv $$@.new $$@
+
+.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-views $(1)-scan
+$(1)-cts: $(BUILD)/$(1)/cts.odb
+$(1)-route: $(BUILD)/$(1)/route.odb
+$(1)-final: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds
+$(1)-views: $(BUILD)/$(1)/$$($(1)_TOP).lef $(foreach corner,slow typical fast,$(BUILD)/$(1)/$$($(1)_TOP)_$(corner).lib)
+$(1)-scan: $(BUILD)/$(1)/scan_shift.log
+endef
+
 $(eval $(call level_rules,slice))
+$(eval $(call layout_rules,slice))
 
 -include $(ROOT)/flow/engine/engine.mk
 

@@ -66,17 +66,19 @@ ci-engine-mutants:
 
 # slice flow through placement
 # ci-place checks the globally placed database, which is kept for the
-# equivalence check before the placement stage writes over it.
+# equivalence check before the placement stage writes over it. The flow's
+# stages run with -j 1, because the stock flow is called with several
+# stages in one command line, which a job server would run side by side.
 ci-slice-flow:
-	$(call ci_step,slice-flow,$(MAKE) --no-print-directory ci-place \
+	$(call ci_step,slice-flow,$(MAKE) --no-print-directory -j 1 ci-place \
 		&& cp $(slice_RESULTS)/3_3_place_gp.odb $(CI_DIR)/slice_place_gp.odb \
-		&& $(MAKE) --no-print-directory $(BUILD)/slice/place.def)
+		&& $(MAKE) --no-print-directory -j 1 $(BUILD)/slice/place.def)
 
 # equivalence of the globally placed slice with its RTL
 slice_CLOCKS := clk
 
 ci-slice-equivalence: ci-slice-flow
-	$(call ci_step,slice-equivalence,$(MAKE) --no-print-directory ci-slice-equivalence-run)
+	$(call ci_step,slice-equivalence,$(MAKE) --no-print-directory -j 1 ci-slice-equivalence-run)
 
 .PHONY: ci-slice-equivalence-run
 ci-slice-equivalence-run:
@@ -96,7 +98,7 @@ CI_SLICE_VIEW := $(CI_DIR)/lgu_slice_placed_slow.lib
 ci-engine-early: ci-slice-flow
 	$(call ci_step,engine-early,DATABASE=$(BUILD)/slice/place.odb SDC=$(slice_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 		LIBERTY=$(CI_SLICE_VIEW) $(LAYOUT_SCRIPT) $(ROOT)/scripts/placed_view.tcl \
-		&& $(MAKE) --no-print-directory $(BUILD)/engine/synth.v \
+		&& $(MAKE) --no-print-directory -j 1 $(BUILD)/engine/synth.v \
 		SLICE_LIB_SLOW=$(firstword $(wildcard $(BUILD)/slice/lgu_slice_slow.lib) $(CI_SLICE_VIEW)) \
 		&& $(SIGNOFF) run signoff/engine.toml --early $(BUILD)/engine/synth.v \
 		-j $(CI_SIGNOFF_CORES) --out $(CI_SIGNOFF)/engine-early)

@@ -6,3 +6,6 @@ slice-03,slice,f087dff,detailed placement,17.1,0,47.2,0 (trial global route),not
 slice-04,slice,f087dff,detailed placement,11.1,0,42.9,,not run,3673 (53%),
 engine-01,engine,working tree before 27a2ceb,global placement (failed GPL-0303),,,,,,,engine-01.rst
 engine-02,engine,working tree before 27a2ceb,detailed placement (provisional slice abstract),-890,-6047945,,,not run,,engine-01.rst
+slice-05,slice,f087dff,clock tree (store clocks on a gated leaf),21.7,0,8.1,,not run,,slice-05.rst
+slice-06,slice,f087dff,detailed route (412 violations),,,,0,412,,slice-06.rst
+slice-07,slice,f087dff,GDS and views (sign-off),23.4,0,9.0,0,0,3745 (55%),slice-07.rst

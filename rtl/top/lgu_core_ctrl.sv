@@ -35,7 +35,12 @@ module lgu_core_ctrl (
     .data_out (rst_n_sync)
   );
 
-  assign reset_seen = test_mode ? !rst_n : !rst_n_sync;
+  lgu_reset_bypass u_reset_bypass (
+    .test_mode          (test_mode),
+    .reset_direct       (!rst_n),
+    .reset_synchronized (!rst_n_sync),
+    .reset              (reset_seen)
+  );
 
   logic core_reset;
 

@@ -3,7 +3,8 @@ KIT := ../../tb/kit
 BUILD ?= ../../build/top_tests
 VERILATOR ?= verilator
 
-COMMON := $(RTL)/lib/lgu_sync.sv $(RTL)/lib/lgu_clock_gate.sv $(KIT)/ICGx1_ASAP7_75t_R.sv
+COMMON := $(RTL)/lib/lgu_sync.sv $(RTL)/lib/lgu_clock_gate.sv $(RTL)/lib/lgu_reset_bypass.sv \
+	$(KIT)/ICGx1_ASAP7_75t_R.sv $(KIT)/AO22x1_ASAP7_75t_R.sv
 TESTS := tb_ahb_regs tb_distributor
 
 .PHONY: all $(TESTS)

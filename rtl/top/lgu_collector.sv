@@ -39,6 +39,7 @@ module lgu_collector (
   assign take = ro_valid & ro_ready;
 
   for (genvar column = 0; column < 4; column++) begin : merge
+    logic         column_reset;
     logic         load;
     logic         column_clk;
     logic [255:0] value;
@@ -53,25 +54,29 @@ module lgu_collector (
       assign west_valid = column_valid[column - 1];
     end
 
+    // each column has its own copy of the reset stage, next to its registers
+    always_ff @(posedge clk)
+      column_reset <= reset_root;
+
     assign load = take[column] || take[column + 4] || west_valid;
 
     lgu_clock_gate u_gate (
       .clk       (clk),
       .enable    (load),
-      .reset     (core_reset),
+      .reset     (column_reset),
       .scan_en   (scan_en),
       .gated_clk (column_clk)
     );
 
     always_ff @(posedge clk) begin
-      if (core_reset)
+      if (column_reset)
         column_valid[column] <= 1'b0;
       else
         column_valid[column] <= load;
     end
 
     always_ff @(posedge column_clk) begin
-      if (core_reset)
+      if (column_reset)
         value <= '0;
       else if (take[column])
         value <= ro_data[256 * column +: 256];

@@ -84,10 +84,12 @@ module lgu_distributor (
   logic [11:0] wgt_accept_count;
   logic [15:0] wgt_accept_tile;
   logic        wgt_accept_done;
+  logic        wgt_accept_end;
+  logic        wgt_final_tile;
   logic        wgt_accept_last;
   logic        wgt_done_next;
 
-  assign wgt_accept_last = wgt_accept_up && wgt_accept_count == 12'hFFF && wgt_accept_tile == tiles;
+  assign wgt_accept_last = wgt_accept_end && wgt_final_tile;
   assign wgt_done_next = !run_start && (wgt_accept_done || (wgt_push && wgt_accept_last));
 
   always_ff @(posedge clk) begin
@@ -96,7 +98,9 @@ module lgu_distributor (
       wgt_accept_index <= '0;
       wgt_accept_count <= '0;
       wgt_accept_tile <= '0;
+      wgt_accept_end <= 1'b0;
     end else if (wgt_push) begin
+      wgt_accept_end <= wgt_accept_up && wgt_accept_count == 12'hFFE;
       if (!wgt_accept_up) begin
         if (wgt_accept_index == 7'd71) begin
           wgt_accept_index <= '0;
@@ -124,24 +128,40 @@ module lgu_distributor (
   logic [15:0] act_accept_tile;
   logic        act_accept_done;
   logic        act_tile_last;
+  logic        act_final_tile;
   logic        act_run_last;
   logic        act_done_next;
 
-  assign act_tile_last = act_accept_count == {length, 1'b1};
-  assign act_run_last = act_tile_last && act_accept_tile == tiles;
+  assign act_run_last = act_tile_last && act_final_tile;
   assign act_done_next = !run_start && (act_accept_done || (act_push && act_run_last));
 
   always_ff @(posedge clk) begin
     if (core_reset || run_start) begin
       act_accept_count <= '0;
       act_accept_tile <= '0;
+      act_tile_last <= 1'b0;
     end else if (act_push) begin
       if (act_tile_last) begin
         act_accept_count <= '0;
         act_accept_tile <= act_accept_tile + 16'd1;
+        act_tile_last <= 1'b0;
       end else begin
         act_accept_count <= act_accept_count + 12'd1;
+        act_tile_last <= act_accept_count == {length, 1'b0};
       end
+    end
+  end
+
+  // The tile compares are registered and trail the counters by one cycle. They are read only
+  // with the last beat of a tile, which comes at least one beat after the tile count and the run's
+  // table last changed.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      wgt_final_tile <= 1'b0;
+      act_final_tile <= 1'b0;
+    end else begin
+      wgt_final_tile <= wgt_accept_tile == tiles;
+      act_final_tile <= act_accept_tile == tiles;
     end
   end
 
@@ -184,11 +204,12 @@ module lgu_distributor (
   logic [2:0]  use_token;
   logic [3:0]  use_index;
   logic [11:0] up_count;
+  logic        up_block_end;
+  logic        up_tile_end;
   logic [1:0]  lead;
   logic        wgt_present;
   logic        use_a;
   logic        use_base;
-  logic        block_last;
   logic        use_b;
   logic        group_complete;
 
@@ -210,14 +231,13 @@ module lgu_distributor (
 
   // A W beat waits until the first step of the group before it has been issued.
   assign use_base = wgt_present && !use_up && (use_a || lead == 2'd0 || (lead == 2'd1 && issue_base));
-  assign block_last = up_count[4:0] == 5'h1F;
-  assign use_b = wgt_present && use_up && issue_up && (!block_last || credits[3]);
+  assign use_b = wgt_present && use_up && issue_up && (!up_block_end || credits[3]);
   assign wgt_use = use_base || use_b;
   assign group_complete = use_base && (use_index == 4'd3 || use_a);
   assign act_take = issue_start && issue_group == 4'd0;
 
-  assign tile_end = use_b && up_count == 12'hFFF;
-  assign block_done = use_b && block_last;
+  assign tile_end = use_b && up_tile_end;
+  assign block_done = use_b && up_block_end;
   assign last_base = issue_group_end && use_up && lead == 2'd1;
 
   always_ff @(posedge clk) begin
@@ -227,6 +247,8 @@ module lgu_distributor (
       use_token <= '0;
       use_index <= '0;
       up_count <= '0;
+      up_block_end <= 1'b0;
+      up_tile_end <= 1'b0;
     end else if (use_base) begin
       if (use_a) begin
         use_index <= '0;
@@ -242,6 +264,8 @@ module lgu_distributor (
       end
     end else if (use_b) begin
       up_count <= up_count + 12'd1;
+      up_block_end <= up_count[4:0] == 5'h1E;
+      up_tile_end <= up_count == 12'hFFE;
     end
   end
 

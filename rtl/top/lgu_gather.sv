@@ -51,17 +51,11 @@ module lgu_gather (
   assign sample_token = {!count[3], count[2:1]};
 
   // return stages
-  logic         return_valid [2];
-  logic [2:0]   return_token [2];
-  logic         return_parity [2];
-  logic [255:0] return_sums_0;
-  logic [255:0] return_sums_1;
-  logic [255:0] selected_sums;
-  logic         return_clk [2];
-
-  for (genvar slice = 0; slice < 8; slice++) begin : select
-    assign selected_sums[32 * slice +: 32] = count[0] ? rk_data[64 * slice + 32 +: 32] : rk_data[64 * slice +: 32];
-  end
+  logic       return_valid [2];
+  logic [2:0] return_token [2];
+  logic       return_parity [2];
+  logic       return_enable;
+  logic       return_clk [2];
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -71,6 +65,7 @@ module lgu_gather (
       return_valid[1] <= 1'b0;
       return_token[1] <= '0;
       return_parity[1] <= 1'b0;
+      return_enable <= 1'b0;
     end else begin
       return_valid[0] <= sample;
       return_token[0] <= sample_token;
@@ -78,6 +73,7 @@ module lgu_gather (
       return_valid[1] <= return_valid[0];
       return_token[1] <= return_token[0];
       return_parity[1] <= return_parity[0];
+      return_enable <= token_enable[return_token[0]];
     end
   end
 
@@ -97,31 +93,17 @@ module lgu_gather (
     .gated_clk (return_clk[1])
   );
 
-  always_ff @(posedge return_clk[0]) begin
-    if (core_reset)
-      return_sums_0 <= '0;
-    else
-      return_sums_0 <= selected_sums;
-  end
-
-  always_ff @(posedge return_clk[1]) begin
-    if (core_reset)
-      return_sums_1 <= '0;
-    else
-      return_sums_1 <= return_sums_0;
-  end
-
   // requantization, first stage: w = 2z >>> shift, kept as its low nine bits and two range flags
-  logic [4:0] shift;
+  // The second return stage already shifts by the whole bytes of the shift, so that this stage
+  // shifts by at most seven.
   logic       scaled_valid;
   logic [2:0] scaled_token;
   logic       scaled_parity;
   logic       scaled_enable;
+  logic [4:0] return_shift;
   logic [8:0] scaled_low [8];
   logic [7:0] scaled_high;
   logic [7:0] scaled_under;
-
-  assign shift = token_shift[5 * return_token[1] +: 5];
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -133,17 +115,56 @@ module lgu_gather (
       scaled_valid <= return_valid[1];
       scaled_token <= return_token[1];
       scaled_parity <= return_parity[1];
-      scaled_enable <= token_enable[return_token[1]];
+      scaled_enable <= return_enable;
     end
   end
 
+  assign return_shift = token_shift[5 * return_token[0] +: 5];
+
+  // Each slice's sums have their own copy of the reset stage, because they lie along the spine
+  // next to the slice that answers.
   for (genvar slice = 0; slice < 8; slice++) begin : scale
+    logic               lane_reset;
+    logic [31:0]        sums;
+    logic signed [32:0] doubled;
+    logic signed [32:0] byte_shifted;
+    logic signed [32:0] byte_shifted_sums;
+    logic [2:0]         bit_shift;
     logic signed [32:0] scaled;
 
-    assign scaled = $signed({return_sums_1[32 * slice +: 32], 1'b0}) >>> shift;
+    always_ff @(posedge clk)
+      lane_reset <= reset_root;
+
+    always_ff @(posedge return_clk[0]) begin
+      if (lane_reset)
+        sums <= '0;
+      else if (count[0])
+        sums <= rk_data[64 * slice + 32 +: 32];
+      else
+        sums <= rk_data[64 * slice +: 32];
+    end
+
+    assign doubled = $signed({sums, 1'b0});
+    assign byte_shifted = doubled >>> {return_shift[4:3], 3'b000};
+
+    always_ff @(posedge return_clk[1]) begin
+      if (lane_reset)
+        byte_shifted_sums <= '0;
+      else
+        byte_shifted_sums <= byte_shifted;
+    end
 
     always_ff @(posedge clk) begin
-      if (core_reset) begin
+      if (lane_reset)
+        bit_shift <= '0;
+      else
+        bit_shift <= return_shift[2:0];
+    end
+
+    assign scaled = byte_shifted_sums >>> bit_shift;
+
+    always_ff @(posedge clk) begin
+      if (lane_reset) begin
         scaled_low[slice] <= '0;
         scaled_high[slice] <= 1'b0;
         scaled_under[slice] <= 1'b0;

@@ -58,15 +58,31 @@ for {set chain 0} {$chain < 39} {incr chain} {
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
 set tester_budget [expr {0.5 * $clk_period}]
-set_input_delay {*}$core -max $tester_budget [concat [get_ports {scan_en test_mode}] $core_scan_in]
-set_input_delay {*}$core -min 0 [concat [get_ports {scan_en test_mode}] $core_scan_in]
+set_input_delay {*}$core -max $tester_budget $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max $tester_budget $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set fabric_tester_budget [expr {0.5 * $hclk_period}]
-set_input_delay {*}$fabric -max $fabric_tester_budget -add_delay [get_ports {scan_en scan_in[39]}]
-set_input_delay {*}$fabric -min 0 -add_delay [get_ports {scan_en scan_in[39]}]
+set_input_delay {*}$fabric -max $fabric_tester_budget [get_ports {scan_in[39]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[39]}]
 set_output_delay {*}$fabric -max $fabric_tester_budget [get_ports {scan_out[39]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[39]}]
+
+# The core chains carry data only while shifting at 10 ns. In the functional mode scan_en keeps
+# every scan input unselected and no one reads scan_out, so their paths get the shift period
+# (11 core cycles) in place of one core cycle, with the hold check left at the launch edge.
+set shift_cycles 11
+set_multicycle_path -setup $shift_cycles -from $core_scan_in
+set_multicycle_path -hold [expr {$shift_cycles - 1}] -from $core_scan_in
+set_multicycle_path -setup $shift_cycles -to $core_scan_out
+set_multicycle_path -hold [expr {$shift_cycles - 1}] -to $core_scan_out
+
+# scan_en and test_mode are held by case analysis in both modes and change only between them.
+# A delay of 0 against clk makes the flow build their trees within one core period, well inside
+# the shift budget, and keeps hclk's own delay off them, which the crossing bound below
+# would time against one core period.
+set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 
 # Every crossing goes through a two-flop synchronizer or is the holding register, which the
 # synchronized request qualifies. Bound each wire to one core period and drop the hold check,

@@ -4,6 +4,7 @@
     "rtl/lib/lgu_sync.sv",
     "rtl/lib/lgu_clock_gate.sv",
     "rtl/lib/lgu_sram_64x64.sv",
+    "rtl/lib/lgu_reset_bypass.sv",
     "rtl/slice/lgu_lane.sv",
     "rtl/slice/lgu_rank.sv",
     "rtl/slice/lgu_psum_store.sv",
@@ -49,6 +50,7 @@
     "files": [
       "macros/fakeregfile_64x64.sv",
       "tb/kit/ICGx1_ASAP7_75t_R.sv",
+      "tb/kit/AO22x1_ASAP7_75t_R.sv",
       "model/lgu_model.sv",
       "tb/lgu_tb.sv"
     ],

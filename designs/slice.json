@@ -26,6 +26,7 @@
   "bench": {
     "top": "lgu_tb",
     "files": [
+      "rtl/lib/lgu_reset_bypass.sv",
       "rtl/top/lgu_input_buffer.sv",
       "rtl/top/lgu_ahb_regs.sv",
       "rtl/top/lgu_core_ctrl.sv",
@@ -37,6 +38,7 @@
       "rtl/top/lgu_engine.sv",
       "macros/fakeregfile_64x64.sv",
       "tb/kit/ICGx1_ASAP7_75t_R.sv",
+      "tb/kit/AO22x1_ASAP7_75t_R.sv",
       "model/lgu_model.sv",
       "tb/lgu_tb.sv"
     ],

@@ -9,3 +9,7 @@ engine-02,engine,working tree before 27a2ceb,detailed placement (provisional sli
 slice-05,slice,f087dff,clock tree (store clocks on a gated leaf),21.7,0,8.1,,not run,,slice-05.rst
 slice-06,slice,f087dff,detailed route (412 violations),,,,0,412,,slice-06.rst
 slice-07,slice,f087dff,GDS and views (sign-off),23.4,0,9.0,0,0,3745 (55%),slice-07.rst
+engine-03,engine,5160d59,detailed placement,-362.4,-553451,66.1,,not run,,engine-03.rst
+engine-04,engine,75f16b8 (working copy),detailed placement,44.4,0,62.7,,not run,,engine-03.rst
+engine-05,engine,75f16b8 (working copy),detailed placement,-345.8,-3386,57.7,,not run,,engine-03.rst
+engine-06,engine,75f16b8,detailed placement,42.6,0,65.1,,not run,,engine-03.rst

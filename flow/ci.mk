@@ -104,8 +104,9 @@ ci-engine-early: ci-slice-flow
 		-j $(CI_SIGNOFF_CORES) --out $(CI_SIGNOFF)/engine-early)
 
 # floorplan and scan targets of the placed slice
+# The chains are stitched after global placement, so an unstitched chain fails.
 ci-slice-targets: ci-slice-flow
-	$(call ci_step,slice-targets,CHECK_LEVEL=slice CHECK_DEF=$(BUILD)/slice/place.def \
+	$(call ci_step,slice-targets,CHECK_LEVEL=slice CHECK_DEF=$(BUILD)/slice/place.def CHECK_STITCHED=1 \
 		$(LAYOUT_SCRIPT) $(ROOT)/scripts/check_targets.tcl)
 
 ci_comma := ,

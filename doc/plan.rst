@@ -240,6 +240,32 @@ slice 629 ps for its own paths from and to its pins. Minimum delays are 0 ps,
 as at the engine's ports. In the shift mode every slice port takes half of
 the 10 ns period.
 
+Sizes
+-----
+
+The slice synthesizes to 9,953 cells with ``LANES`` at 8: 2,368
+flip-flops, 81 clock gates and 8 macros (the first synthesis of the RTL
+gave 9,937). That is half the 20,000 instances first estimated, and this
+plan uses the measured count. ``LANES`` stays at 8: the store is
+32 x ``LANES`` bits wide, so 6 or 10 lanes would need six or ten macros,
+and a lane count cannot be traded against size here.
+
+At the floorplan the slice holds 1,691 um2 of standard cells (scan flops
+counted) and 1,873 um2 of macros. At 52% utilization the core needs
+(1,691 + 1,873) / 0.52 = 6,854 um2, which is made square at 82.8 x 82.9 um,
+in a die of 85.0 x 85.05 um. The four macro columns (8.36 um each) leave two
+channels of about 24.7 um, wider than the 16 um first planned, because the
+measured cell area is smaller than estimated while the macros are not, and
+a square slice keeps the engine near 2:1. The tree, hold buffers and repair
+raise the routed utilization to 55%.
+
+The engine outline follows from the slice. Four slices of 85 um with three
+10 um channels and two end margins of at least 5 um need 380 um; two slices
+of 85.05 um, a spine of at least 30 um and 1 um at each edge need 202.1 um.
+Holding 2:1 and rounding to a pair of rows gives 405 x 202.5 um, so the
+extra width goes to end margins of 17.5 um and the channels stay at 10 um,
+inside the limit of 12 um.
+
 Clocks, resets and modes
 ------------------------
 

@@ -87,7 +87,7 @@ $(BUILD)/$(1)/place.def: $(BUILD)/$(1)/place.odb
 	DATABASE=$$< DEF=$$@ $(LAYOUT_SCRIPT) $(ROOT)/flow/common/write_def.tcl
 
 $(BUILD)/$(1)/place_timing.rpt: $(BUILD)/$(1)/place.odb
-	DATABASE=$$< SDC=$$($(1)_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	DATABASE=$$< SDC=$$($(1)_SDC) PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LIBERTY='$$($(1)_BLOCK_LIBERTY)' \
 		$(LAYOUT_SCRIPT) $(ROOT)/flow/common/report_timing.tcl > $$@
 
 .PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-place
@@ -138,7 +138,8 @@ $(BUILD)/$(1)/$$($(1)_TOP).lef: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/writ
 $(BUILD)/$(1)/scan_shift.log: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/scan_shift.sh \
 		$(ROOT)/flow/$(1)/scan_shift_tb.sv
 	$(ROOT)/flow/common/scan_shift.sh $(BUILD)/$(1)/final.v $(ROOT)/flow/$(1)/scan_shift_tb.sv \
-		$(PLATFORM_DIR) $(BUILD)/$(1)/scan_shift > $$@.new 2>&1 || { tail -20 $$@.new; exit 1; }
+		$(PLATFORM_DIR) $(BUILD)/$(1)/scan_shift $$($(1)_BLOCK_NETLISTS) > $$@.new 2>&1 \
+		|| { tail -20 $$@.new; exit 1; }
 	mv $$@.new $$@
 
 .PHONY: $(1)-cts $(1)-route $(1)-final $(1)-views $(1)-scan

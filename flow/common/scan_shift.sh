@@ -1,12 +1,18 @@
 #!/bin/sh
-# usage: scan_shift.sh NETLIST TESTBENCH PLATFORM_DIR WORK_DIR
-# Builds the netlist with cell models from the slow Liberty and runs the
-# scan shift testbench in Verilator. Fails on any broken or short chain.
+# usage: scan_shift.sh NETLIST TESTBENCH PLATFORM_DIR WORK_DIR [BLOCK_NETLIST...]
+# Builds the netlist, and the netlists of the hardened blocks that it
+# instantiates, with cell models from the slow Liberty and runs the scan
+# shift testbench in Verilator. Fails on any broken or short chain.
 set -e
 netlist=$(realpath "$1")
 testbench=$(realpath "$2")
 platform=$(realpath "$3")
 work=$4
+shift 4
+blocks=""
+for block in "$@"; do
+    blocks="$blocks $(realpath "$block")"
+done
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 mkdir -p "$work"
@@ -23,7 +29,7 @@ cd "$work"
     echo "write_verilog -noattr cells.v"
 } > cells.ys
 TMPDIR=/tmp yosys -q -s cells.ys
-for gate in $(grep -oE '^\s*ICG\w+_ASAP7_75t_\w+' "$netlist" | sort -u); do
+for gate in $(cat "$netlist" $blocks | grep -oE '^\s*ICG\w+_ASAP7_75t_\w+' | sort -u); do
     cat <<MODEL
 module $gate (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
   logic enable_latch;
@@ -33,13 +39,23 @@ endmodule
 MODEL
 done > clock_gates.sv
 
-# every flop of the netlist, scan or not
-flops=$(grep -cE '^\s*(SDF|DFF)\w+_ASAP7_75t_\w+\s' "$netlist")
-echo "netlist $netlist: $flops flops"
+# every flop of the netlist and of each block copy, scan or not
+# Synchronizer stages are counted apart, because they stay off the chains.
+flop_pattern='^\s*(SDF|DFF)\w+_ASAP7_75t_\w+\s'
+flops=$(grep -cE "$flop_pattern" "$netlist" || true)
+sync_flops=$(grep -E "$flop_pattern" "$netlist" | grep -cE '_sync\.(first_stage|data_out)' || true)
+echo "netlist $netlist: $flops flops, $sync_flops in synchronizers"
+for block in $blocks; do
+    module=$(sed -nE 's/^\s*module\s+(\w+).*/\1/p' "$block" | tail -1)
+    copies=$(grep -cE "^\s*$module\s" "$netlist" || true)
+    block_flops=$(grep -cE "$flop_pattern" "$block" || true)
+    echo "block $module: $copies copies of $block_flops flops"
+    flops=$((flops + copies * block_flops))
+done
 
 verilator --binary --timing -O2 -j 8 --top-module scan_shift_tb \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
-    --x-initial unique --x-assign unique -DFLOPS="$flops" \
-    cells.v clock_gates.sv "$root/macros/fakeregfile_64x64.sv" "$netlist" "$testbench" \
+    --x-initial unique --x-assign unique -DFLOPS="$flops" -DSYNC_FLOPS="$sync_flops" \
+    cells.v clock_gates.sv "$root/macros/fakeregfile_64x64.sv" $blocks "$netlist" "$testbench" \
     --Mdir obj > build.log 2>&1 || { tail -20 build.log; exit 1; }
 ./obj/Vscan_shift_tb +verilator+rand+reset+2 +verilator+seed+7

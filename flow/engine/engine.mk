@@ -10,12 +10,17 @@ engine_TOP := lgu_engine
 engine_RTL = $(sort $(wildcard $(ROOT)/rtl/lib/*.sv) $(wildcard $(ROOT)/rtl/top/*.sv))
 engine_PARAMETERS :=
 engine_SDC = $(firstword $(wildcard $(ROOT)/constraints/engine_flow.sdc) $(ENGINE_STANDIN_SDC))
-engine_FLOORPLAN_FILES := $(addprefix $(ROOT)/flow/engine/,config.mk geometry.tcl outline.tcl layer_rc.tcl \
+engine_FLOORPLAN_FILES := $(addprefix $(ROOT)/flow/engine/,config.mk route.mk geometry.tcl outline.tcl layer_rc.tcl \
 	pins.tcl slices.tcl tapcell.tcl regions.tcl pdn.tcl) $(ROOT)/flow/common/scan_swap.tcl \
 	$(SLICE_LEF) $(SLICE_LIB_SLOW)
-engine_PLACE_FILES := $(ROOT)/flow/engine/config.mk
+engine_PLACE_FILES := $(ROOT)/flow/engine/config.mk $(ROOT)/flow/common/scan_stitch.tcl
+engine_CTS_FILES := $(addprefix $(ROOT)/flow/engine/,cts.mk clock_tree_start.tcl clock_tree_repair.tcl)
+engine_ROUTE_FILES := $(ROOT)/flow/engine/route.mk
+engine_BLOCK_LIBERTY = $(SLICE_LIB_SLOW)
+engine_BLOCK_NETLISTS = $(BUILD)/slice/final.v
 
 $(eval $(call level_rules,engine))
+$(eval $(call layout_rules,engine))
 
 # synthesis reads the slice's timing view as a library cell
 $(KEYS)/engine_slice_views.key: FORCE

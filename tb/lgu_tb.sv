@@ -520,7 +520,9 @@ module lgu_tb;
         fail($sformatf("res_valid %b, model %b", dut_res_valid, model_res_valid));
       else if (model_res_valid && dut_res_data !== model_res_data)
         fail($sformatf("res_data %h, model %h", dut_res_data, model_res_data));
-      if (dut_scan_out !== 40'd0)
+      // a netlist drives each chain's last flop here, which holds no
+      // defined value outside the shift mode, so only a known level is checked
+      if ($isunknown(dut_scan_out))
         fail($sformatf("scan_out %h", dut_scan_out));
     end
   end

@@ -180,3 +180,4 @@ clean:
 FORCE:
 
 include $(ROOT)/flow/ci.mk
+include $(ROOT)/flow/figures.mk

@@ -1,0 +1,99 @@
+# figures that sign-off does not measure
+# Each target fails when its inputs are missing. The inputs can be given on
+# the command line, for instance to measure a placed engine before it is
+# routed.
+include $(ROOT)/tools/simulation.mk
+
+FIGURES_DIR := $(BUILD)/figures
+FIGURE_CORNERS := slow fast
+FIGURE_MODES := func shift
+
+.PHONY: figures four-state four-state-rtl four-state-netlist vt-share flat-timing clock-tree \
+	figures-trial figures-cases
+
+figures: four-state vt-share flat-timing clock-tree
+
+# four-state simulation from an all-unknown start
+FOUR_STATE_NETLISTS ?= $(BUILD)/engine/synth.v $(BUILD)/slice/synth.v
+
+four-state: four-state-rtl four-state-netlist
+
+four-state-rtl: $(PLATFORM_DONE)
+	SIMULATE='$(FOUR_STATE_SIMULATE)' PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(ROOT)/scripts/four_state.sh $(FIGURES_DIR)/four_state_rtl
+
+four-state-netlist: $(PLATFORM_DONE)
+	SIMULATE='$(FOUR_STATE_SIMULATE)' PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(ROOT)/scripts/four_state.sh $(FIGURES_DIR)/four_state_netlist $(FOUR_STATE_NETLISTS)
+
+# threshold flavors of the routed levels
+VT_SHARE_SLICE ?= $(BUILD)/slice/final.def
+VT_SHARE_ENGINE ?= $(BUILD)/engine/final.def
+
+vt-share:
+	tclsh $(ROOT)/scripts/vt_share.tcl $(VT_SHARE_SLICE) $(VT_SHARE_ENGINE)
+
+# flat engine in each mode and corner
+# Parasitics come from sign-off's extraction of each level, else from the
+# flow's final report.
+FLAT_ENGINE_NETLIST ?= $(BUILD)/engine/final.v
+FLAT_SLICE_NETLIST ?= $(BUILD)/slice/final.v
+flat_spef = $(firstword $(wildcard $(BUILD)/signoff/$(1)/parasitics/$(2).spef) \
+	$(wildcard $(BUILD)/flow_$(1)/results/asap7/$(1)/base/6_final.spef) missing-$(1)-$(2).spef)
+flat_inputs = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+	FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	FLAT_ENGINE_SPEF=$(or $(FLAT_ENGINE_SPEF),$(call flat_spef,engine,$(2))) \
+	FLAT_SLICE_SPEF=$(or $(FLAT_SLICE_SPEF),$(call flat_spef,slice,$(2)))
+
+# $(call flat_run,SCRIPT,MODE,CORNER,LOG) runs one session and keeps its log.
+define flat_run
+	@mkdir -p $(FIGURES_DIR)
+	@$(call flat_inputs,$(2),$(3)) $(LAYOUT_SCRIPT) $(ROOT)/scripts/$(1).tcl > $(FIGURES_DIR)/$(4).log 2>&1; \
+	status=$$?; \
+	grep -E '^(FIGURE|PASS|FAIL|parasitics:|[0-9]+ sinks|latest|earliest)' $(FIGURES_DIR)/$(4).log; \
+	if [ $$status != 0 ]; then \
+		grep -q '^FAIL' $(FIGURES_DIR)/$(4).log || tail -5 $(FIGURES_DIR)/$(4).log; \
+		echo "see $(FIGURES_DIR)/$(4).log"; \
+	fi; \
+	exit $$status
+endef
+
+flat-timing: $(foreach mode,$(FIGURE_MODES),$(foreach corner,$(FIGURE_CORNERS),flat-timing-$(mode)-$(corner)))
+flat-timing-%: $(PLATFORM_DONE)
+	$(call flat_run,flat_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),flat_timing_$*)
+
+clock-tree: $(foreach corner,$(FIGURE_CORNERS),clock-tree-$(corner))
+clock-tree-%: $(PLATFORM_DONE)
+	$(call flat_run,clock_tree,func,$*,clock_tree_$*)
+
+# trial files from the engine's latest database
+# Netlist and parasitics estimated from placement stand in for the routed
+# engine, so the figures they give are estimates.
+TRIAL_DATABASE ?= $(lastword $(wildcard $(BUILD)/engine/place.odb $(BUILD)/engine/cts.odb))
+TRIAL_DIR := $(FIGURES_DIR)/trial
+
+figures-trial: $(PLATFORM_DONE)
+	@mkdir -p $(TRIAL_DIR)
+	DATABASE=$(TRIAL_DATABASE) PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_LIBERTY=$(SLICE_LIB_SLOW) \
+	NETLIST=$(TRIAL_DIR)/engine.v SPEF=$(TRIAL_DIR)/engine.spef \
+		$(LAYOUT_SCRIPT) $(ROOT)/scripts/flat_timing_trial.tcl > $(TRIAL_DIR)/trial.log 2>&1 \
+		|| { tail -5 $(TRIAL_DIR)/trial.log; exit 1; }
+	$(MAKE) --no-print-directory -k flat-timing clock-tree FIGURES_DIR=$(TRIAL_DIR) \
+		FLAT_ENGINE_NETLIST=$(TRIAL_DIR)/engine.v FLAT_ENGINE_SPEF=$(TRIAL_DIR)/engine.spef
+
+# bad inputs, each of which its script must refuse
+figures-cases: $(PLATFORM_DONE)
+	@mkdir -p $(FIGURES_DIR)/cases
+	! tclsh $(ROOT)/scripts/vt_share.tcl $(ROOT)/tests/cases/vt_share_unknown_cell.v $(VT_SHARE_ENGINE) \
+		> $(FIGURES_DIR)/cases/vt_share.log 2>&1
+	grep -q "neither a kit cell" $(FIGURES_DIR)/cases/vt_share.log
+	! SIMULATE='$(FOUR_STATE_SIMULATE)' PLATFORM_DIR=$(PLATFORM_DIR) $(ROOT)/scripts/four_state.sh \
+		$(FIGURES_DIR)/cases/four_state $(ROOT)/tests/cases/four_state_unreset_engine.sv \
+		> $(FIGURES_DIR)/cases/four_state.log 2>&1
+	grep -q 'wgt_ready is unknown' $(FIGURES_DIR)/cases/four_state.log
+	! $(call flat_inputs,func,slow) FLAT_SLICE_SPEF=$(ROOT)/tests/cases/flat_timing_one_net.spef \
+		FLAT_ENGINE_NETLIST=$(firstword $(wildcard $(FLAT_ENGINE_NETLIST)) $(TRIAL_DIR)/engine.v) \
+		FLAT_ENGINE_SPEF=$(or $(FLAT_ENGINE_SPEF),$(firstword $(wildcard $(call flat_spef,engine,slow)) $(TRIAL_DIR)/engine.spef)) \
+		$(LAYOUT_SCRIPT) $(ROOT)/scripts/flat_timing.tcl > $(FIGURES_DIR)/cases/flat_timing.log 2>&1
+	grep -q "^FAIL flat_timing: loaded nets without parasitics" $(FIGURES_DIR)/cases/flat_timing.log
+	@echo "every bad input was refused"

@@ -1,0 +1,67 @@
+# whole engine, flat: one corner's libraries, both levels' netlists and
+# parasitics, and one mode's constraints
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set root [file normalize [file join [file dirname [info script]] ..]]
+set slice_copies 8
+
+proc fail {message} {
+    puts "FAIL [file rootname [file tail [info script]]]: $message"
+    exit 1
+}
+
+foreach name {FLAT_ENGINE_NETLIST FLAT_SLICE_NETLIST FLAT_ENGINE_SPEF FLAT_SLICE_SPEF PLATFORM_DIR} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        fail "$name is not set"
+    }
+}
+foreach name {FLAT_ENGINE_NETLIST FLAT_SLICE_NETLIST FLAT_ENGINE_SPEF FLAT_SLICE_SPEF} {
+    if {![file readable $::env($name)] || [file size $::env($name)] == 0} {
+        fail "cannot read $::env($name) ($name)"
+    }
+}
+if {![dict exists {slow SS fast FF} $corner]} {
+    fail "unknown corner $corner"
+}
+set sdc $root/constraints/engine_$mode.sdc
+if {![file readable $sdc]} {
+    fail "no constraints for mode $mode ($sdc)"
+}
+
+# libraries
+set process [dict get {slow SS fast FF} $corner]
+set libraries [lsort [glob -nocomplain $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_${process}_nldm_2*.lib*]]
+if {[llength $libraries] == 0} {
+    fail "no $process Liberty under $::env(PLATFORM_DIR)"
+}
+foreach liberty $libraries {
+    if {[regexp {_(L|R|SL)VT_} $liberty]} {
+        read_liberty $liberty
+    }
+}
+read_liberty $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+# netlists
+read_verilog $::env(FLAT_SLICE_NETLIST)
+read_verilog $::env(FLAT_ENGINE_NETLIST)
+link_design lgu_engine
+set slices [get_cells u_slice*]
+if {[llength $slices] != $slice_copies} {
+    fail "[llength $slices] slice instances in the engine, not $slice_copies"
+}
+
+# constraints with the built tree
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# The register file has only a typical view. Its own level's constraints
+# give it twice the derate, and the engine's do not name it.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# parasitics, one copy of the slice's for every instance
+read_spef $::env(FLAT_ENGINE_SPEF)
+foreach slice $slices {
+    read_spef -path [get_full_name $slice] $::env(FLAT_SLICE_SPEF)
+}

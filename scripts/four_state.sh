@@ -1,0 +1,87 @@
+#!/bin/sh
+# usage: four_state.sh WORK_DIR [NETLIST...]
+# With no netlist the engine's RTL is simulated, else the netlists of the
+# engine and the slice. SIMULATE holds the
+# simulator's command, which takes a file list as its last argument.
+set -e
+work=$1
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/.." && pwd)
+platform=${PLATFORM_DIR:-$root/build/platform/asap7}
+
+if [ -z "$SIMULATE" ]; then
+    echo "FAIL four_state: SIMULATE is not set"
+    exit 1
+fi
+if [ $# -lt 1 ]; then
+    echo "FAIL four_state: no work folder given"
+    exit 1
+fi
+shift
+for file in "$@"; do
+    if [ ! -s "$file" ]; then
+        echo "FAIL four_state: cannot read $file"
+        exit 1
+    fi
+done
+mkdir -p "$work"
+work=$(cd "$work" && pwd)
+
+# cell models from the slow Liberty
+# Liberty gives the clock gates no function, so they are dropped there and
+# modelled here: the enable is latched while the clock is low.
+libraries=$(ls "$platform"/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib* 2>/dev/null || true)
+if [ -z "$libraries" ]; then
+    echo "FAIL four_state: no Liberty under $platform"
+    exit 1
+fi
+{
+    for liberty in $libraries; do
+        echo "read_liberty -ignore_miss_func $liberty"
+    done
+    echo "delete ICG*"
+    echo "write_verilog -noattr $work/cells.v"
+} > "$work/cells.ys"
+TMPDIR=/tmp yosys -q -s "$work/cells.ys" > "$work/cells.log" 2>&1 || { tail -5 "$work/cells.log"; exit 1; }
+for gate in $(zcat -f $libraries | grep -oE 'cell\s*\(\s*"?ICG\w+' | sed -E 's/.*\(\s*"?//' | sort -u); do
+    cat <<MODEL
+module $gate (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
+  logic enable_latch;
+  always_latch if (!CLK) enable_latch = ENA | SE;
+  assign GCLK = CLK & enable_latch;
+endmodule
+MODEL
+done > "$work/clock_gates.sv"
+if ! grep -q '^module ICG' "$work/clock_gates.sv"; then
+    echo "FAIL four_state: no clock gate cell found in the Liberty"
+    exit 1
+fi
+
+# design files
+if [ $# -eq 0 ]; then
+    design=$(ls "$root"/rtl/lib/*.sv "$root"/rtl/slice/*.sv "$root"/rtl/top/*.sv)
+    echo "four-state simulation of the engine RTL"
+else
+    design=$(realpath "$@")
+    echo "four-state simulation of $*"
+fi
+{
+    echo "$work/cells.v"
+    echo "$work/clock_gates.sv"
+    echo "$root/macros/fakeregfile_64x64.sv"
+    for file in $design; do
+        echo "$file"
+    done
+    echo "$root/tb/four_state_tb.sv"
+} > "$work/files.f"
+
+cd "$work"
+status=0
+$SIMULATE "$work/files.f" > "$work/simulation.log" 2>&1 || status=$?
+grep -E 'Error|error|unknown|checked|FOUR STATE' "$work/simulation.log" | head -30
+if [ $status -ne 0 ] || [ "$(grep -c '^FOUR STATE PASS' "$work/simulation.log")" -ne 1 ]; then
+    tail -5 "$work/simulation.log"
+    echo "FAIL four_state: see $work/simulation.log"
+    exit 1
+fi
+echo "PASS four_state"

@@ -449,4 +449,6 @@ clocked by one clock.
 
 A slice has four chains, ``scan_in[3:0]`` to ``scan_out[3:0]``, of equal
 length within one flip-flop. Chains are stitched by location after
-placement. The RTL ties every ``scan_out`` low.
+placement. The RTL ties every ``scan_out`` low; in the netlist each
+``scan_out`` follows the last flip-flop of its chain, so its value is
+defined only in the shift mode.

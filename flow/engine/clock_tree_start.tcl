@@ -127,9 +127,17 @@ utl::info FLW 972 "clock taps at x [join [lmap x $tap_x {format %.1f $x}] {, }],
 
 # trunk wires
 # The trunk and H-tree nets take double width and spacing on M6 and M7.
+# They are held as placed, or the tree builder puts one more buffer on
+# the port's wire (about 70 ps).
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 foreach name $::engine_trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
+  set_dont_touch [get_nets $name]
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(trunk|branch|tap)_} [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
 }
 
 # The tree builder balances below the taps, slices against registers by

@@ -17,10 +17,12 @@ proc bus_bits {name width} {
   return $bits
 }
 
-# Pins alternate between M4 and M6 at 0.144 um, three M4 tracks, so that
-# each layer keeps a free track between its pins.
+# Pins alternate between M4 and M6 at 0.096 um, so that each layer has a
+# pin on every fourth M4 or third M6 track and keeps free tracks between
+# them. The west edge then spans 44 um, little more than the spine, and
+# few of its wires have to turn into the spine beside the slices.
 proc place_edge {names x y_middle} {
-  set pin_pitch 0.144
+  set pin_pitch 0.096
   set pin_layers {M4 M6}
   set y [expr {$y_middle - $pin_pitch * ([llength $names] - 1) / 2.0}]
   set index 0

@@ -14,6 +14,8 @@ module four_state_tb;
   localparam int CORE_RESET_CYCLES = 4;
   localparam int FABRIC_RESET_CYCLES = 2;
   localparam int POWER_UP_HCLK_CYCLES = 6;
+  localparam int FLUSH_CYCLES = 4000;
+  localparam int SHIFT_CHECK_CYCLES = 200;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -61,6 +63,7 @@ module four_state_tb;
   int errors = 0;
   int core_checks = 0;
   int fabric_checks = 0;
+  int shift_checks = 0;
   int result_beats = 0;
 
   task automatic unknown(input string what, input logic [255:0] value);
@@ -70,6 +73,10 @@ module four_state_tb;
   endtask
 
   // core outputs, from the edge at which the first core reset has acted
+  // In the shift mode they show chain contents, and scan_out is defined only
+  // once every chain holds what scan_in gave it.
+  bit shifting = 1'b0;
+  bit flushed = 1'b0;
   int core_reset_edges = 0;
 
   always @(posedge clk)
@@ -78,18 +85,21 @@ module four_state_tb;
         core_reset_edges++;
 
   always @(negedge clk) begin
-    if (core_reset_edges >= 3) begin
+    if (flushed) begin
+      shift_checks++;
+      if ($isunknown(scan_out))
+        unknown("scan_out after the chains were flushed", scan_out);
+    end
+    if (core_reset_edges >= 3 && !shifting) begin
       core_checks++;
       if ($isunknown(wgt_ready))
         unknown("wgt_ready", wgt_ready);
       if ($isunknown(act_ready))
         unknown("act_ready", act_ready);
     end
-    if (core_reset_edges >= 5) begin
+    if (core_reset_edges >= 5 && !shifting) begin
       if ($isunknown(res_valid))
         unknown("res_valid", res_valid);
-      if ($isunknown(scan_out))
-        unknown("scan_out", scan_out);
       if (res_valid === 1'b1 && $isunknown(res_data))
         unknown("res_data of a valid beat", res_data);
     end
@@ -103,7 +113,7 @@ module four_state_tb;
       fabric_reset_acted <= 1'b1;
 
   always @(negedge hclk) begin
-    if (fabric_reset_acted) begin
+    if (fabric_reset_acted && !shifting) begin
       fabric_checks++;
       if ($isunknown(hreadyout))
         unknown("hreadyout", hreadyout);
@@ -129,8 +139,10 @@ module four_state_tb;
   bit result_take = 1'b0;
 
   always @(negedge clk) begin
-    weight_beats += weight_take;
-    result_beats += result_take;
+    if (!shifting) begin
+      weight_beats += weight_take;
+      result_beats += result_take;
+    end
     pattern   = next_pattern(pattern);
     wgt_valid = streaming;
     wgt_data  = {8{pattern}};
@@ -226,8 +238,22 @@ module four_state_tb;
     wait_not_pending();
     repeat (50) @(negedge clk);
 
-    $display("%0d core and %0d fabric cycles checked, %0d result beats, %0d unknown outputs",
-             core_checks, fabric_checks, result_beats, errors);
+    // shift mode: flush every chain with known bits, then watch scan_out
+    shifting  = 1'b1;
+    test_mode = 1'b1;
+    scan_en   = 1'b1;
+    repeat (FLUSH_CYCLES) begin
+      @(negedge clk);
+      scan_in = {pattern[7:0], pattern};
+    end
+    flushed = 1'b1;
+    repeat (SHIFT_CHECK_CYCLES) begin
+      @(negedge clk);
+      scan_in = {pattern[7:0], pattern};
+    end
+
+    $display("%0d core, %0d fabric and %0d shift cycles checked, %0d result beats, %0d unknown outputs",
+             core_checks, fabric_checks, shift_checks, result_beats, errors);
     if (errors == 0)
       $display("FOUR STATE PASS");
     else

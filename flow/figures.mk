@@ -96,4 +96,8 @@ figures-cases: $(PLATFORM_DONE)
 		FLAT_ENGINE_SPEF=$(or $(FLAT_ENGINE_SPEF),$(firstword $(wildcard $(call flat_spef,engine,slow)) $(TRIAL_DIR)/engine.spef)) \
 		$(LAYOUT_SCRIPT) $(ROOT)/scripts/flat_timing.tcl > $(FIGURES_DIR)/cases/flat_timing.log 2>&1
 	grep -q "^FAIL flat_timing: loaded nets without parasitics" $(FIGURES_DIR)/cases/flat_timing.log
+	! $(call flat_inputs,func,slow) FLAT_ENGINE_NETLIST=$(ROOT)/tests/cases/clock_tree_no_slices.v \
+		FLAT_ENGINE_SPEF=$(ROOT)/tests/cases/flat_timing_one_net.spef \
+		$(LAYOUT_SCRIPT) $(ROOT)/scripts/clock_tree.tcl > $(FIGURES_DIR)/cases/clock_tree.log 2>&1
+	grep -q "^FAIL clock_tree: 0 slice instances" $(FIGURES_DIR)/cases/clock_tree.log
 	@echo "every bad input was refused"

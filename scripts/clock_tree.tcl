@@ -1,3 +1,4 @@
+set figure clock_tree
 source [file join [file dirname [info script]] flat_timing_read.tcl]
 
 set insertion_limit 600.0

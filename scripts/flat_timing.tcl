@@ -1,30 +1,5 @@
+set figure flat_timing
 source [file join [file dirname [info script]] flat_timing_read.tcl]
-
-# every loaded net must carry parasitics
-# Unread AHB-Lite inputs and unused adder outputs drive nothing, and the
-# extraction leaves their nets out.
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-if {![regexp {Found (\d+) unannotated drivers\.(.*?)Found \d+ partially} $annotation -> unannotated listed]} {
-    fail "cannot read the parasitic annotation report"
-}
-set loaded {}
-foreach name $listed {
-    set driver [get_pins -quiet $name]
-    if {[llength $driver] == 0} {
-        set driver [get_ports -quiet $name]
-    }
-    if {[llength $driver] == 0} {
-        fail "unannotated driver $name is neither a pin nor a port"
-    }
-    set net [get_nets -quiet -of_objects $driver]
-    if {[llength $net] > 0 && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
-        lappend loaded $name
-    }
-}
-puts "parasitics: $unannotated drivers without parasitics, [llength $loaded] of them with loads"
-if {[llength $loaded] > 0} {
-    fail "loaded nets without parasitics: [lrange $loaded 0 9]"
-}
 
 # slack
 puts "flat timing of $::env(FLAT_ENGINE_NETLIST) with $slice_copies x $::env(FLAT_SLICE_NETLIST)"

@@ -6,7 +6,7 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 set slice_copies 8
 
 proc fail {message} {
-    puts "FAIL [file rootname [file tail [info script]]]: $message"
+    puts "FAIL $::figure: $message"
     exit 1
 }
 
@@ -64,4 +64,30 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 read_spef $::env(FLAT_ENGINE_SPEF)
 foreach slice $slices {
     read_spef -path [get_full_name $slice] $::env(FLAT_SLICE_SPEF)
+}
+
+# every loaded net must carry parasitics
+# Unread AHB-Lite inputs and unused adder outputs drive nothing, and the
+# extraction leaves their nets out.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers\.(.*?)Found \d+ partially} $annotation -> unannotated listed]} {
+    fail "cannot read the parasitic annotation report"
+}
+set loaded {}
+foreach name $listed {
+    set driver [get_pins -quiet $name]
+    if {[llength $driver] == 0} {
+        set driver [get_ports -quiet $name]
+    }
+    if {[llength $driver] == 0} {
+        fail "unannotated driver $name is neither a pin nor a port"
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {[llength $net] > 0 && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+        lappend loaded $name
+    }
+}
+puts "parasitics: $unannotated drivers without parasitics, [llength $loaded] of them with loads"
+if {[llength $loaded] > 0} {
+    fail "loaded nets without parasitics: [lrange $loaded 0 9]"
 }

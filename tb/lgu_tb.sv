@@ -972,6 +972,25 @@ module lgu_tb;
     expect_field("ABORTED cleared", status, 32'h0000_0100, 32'h0);
     start_run(queued);
     wait_idle(20000);
+
+    // a core reset through the test-mode bypass of the synchronizer
+    // test_mode changes only while rst_n and the synchronizer output agree, so that the bypass adds no pulse.
+    run = make_run(4, 1, 1'b0, 1'b0);
+    program_and_start(run);
+    wait_weight_position(runs.size() - 1, 0, 100);
+    test_mode = 1'b1;
+    core_reset_pulse(4);
+    core_reset_cleanup();
+    wait_cycles(4);
+    test_mode = 1'b0;
+    fabric_align();
+    wait_reset_crossing();
+    wait_not_pending(status);
+    read_status(status);
+    expect_field("ABORTED after a core reset in test_mode", status, 32'h0000_0307, 32'h0000_0100);
+    ahb_write(ADDR_STATUS, 32'h0000_0100);
+    start_run(run);
+    wait_idle(20000);
   endtask
 
   task automatic test_fabric_reset();

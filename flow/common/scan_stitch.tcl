@@ -227,3 +227,6 @@ foreach {port first_chain chain_count} $domains {
         [expr {($flop_count + $chain_count - 1) / $chain_count}]"
 }
 close $chain_file
+
+# the port buffers are new cells, so their supply pins need joining
+global_connect

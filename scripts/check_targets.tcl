@@ -7,7 +7,7 @@ set platform $root/build/platform/asap7
 if {[info exists ::env(CHECK_PLATFORM)]} {
     set platform $::env(CHECK_PLATFORM)
 }
-set config $root/flow/$level/config.mk
+set config [list $root/flow/$level/config.mk $root/flow/$level/route.mk]
 if {[info exists ::env(CHECK_CONFIG)]} {
     set config $::env(CHECK_CONFIG)
 }
@@ -50,17 +50,23 @@ proc verdict {ok name detail} {
 }
 
 # flow settings
-# The last plain, exported or conditional assignment of a variable wins.
+# The files are read in the order that the flow reads them, and the last
+# plain, exported or conditional assignment of a variable wins.
 proc setting {name} {
     global config
     set value ""
-    set channel [open $config r]
-    foreach line [split [read $channel] "\n"] {
-        if {[regexp "^\\s*(?:export\\s+)?$name\\s*\[:?\]?=\\s*(.*?)\\s*$" $line -> found]} {
-            set value $found
+    foreach file $config {
+        if {![file exists $file]} {
+            continue
         }
+        set channel [open $file r]
+        foreach line [split [read $channel] "\n"] {
+            if {[regexp "^\\s*(?:export\\s+)?$name\\s*\[:?\]?=\\s*(.*?)\\s*$" $line -> found]} {
+                set value $found
+            }
+        }
+        close $channel
     }
-    close $channel
     return $value
 }
 
@@ -218,8 +224,9 @@ proc scan_targets {net} {
             continue
         }
         dict set seen [$net getName] 1
+        # functional loads behind a shared inverter are not part of the chain
         foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT"} {
+            if {[$bterm getIoType] eq "OUTPUT" && [string match {scan_out*} [$bterm getName]]} {
                 lappend found [list port [$bterm getName]]
             }
         }
@@ -231,7 +238,9 @@ proc scan_targets {net} {
             set master [$inst getMaster]
             set pin [[$iterm getMTerm] getName]
             if {[$master isBlock]} {
-                lappend found [list block [$inst getName] $pin]
+                if {[string match {scan_in*} $pin]} {
+                    lappend found [list block [$inst getName] $pin]
+                }
             } elseif {[regexp {^SDF} [$master getName]] && $pin eq "SI"} {
                 lappend found [list flop $inst]
             } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {

@@ -84,12 +84,16 @@ for {set column 0} {$column < 4} {incr column} {
 set tolerance 9.0
 set ::clock_delays 0
 
+# The tap nets are held, so each is freed for its own insertion.
 proc delay_driver {name} {
   set inst [[ord::get_db_block] findInst $name]
   lassign [$inst getLocation] x y
+  set feed [get_nets [[[$inst findITerm A] getNet] getName]]
+  unset_dont_touch $feed
   insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins [get_pins $name/A] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name clock_delay_$::clock_delays -net_name clock_delay_$::clock_delays
+  set_dont_touch $feed
   incr ::clock_delays
 }
 

@@ -15,7 +15,7 @@ engine_FLOORPLAN_FILES := $(addprefix $(ROOT)/flow/engine/,config.mk route.mk ge
 	$(SLICE_LEF) $(SLICE_LIB_SLOW)
 engine_PLACE_FILES := $(ROOT)/flow/engine/config.mk $(ROOT)/flow/common/scan_stitch.tcl
 engine_CTS_FILES := $(addprefix $(ROOT)/flow/engine/,cts.mk clock_tree_start.tcl clock_tree_repair.tcl)
-engine_ROUTE_FILES := $(ROOT)/flow/engine/route.mk
+engine_ROUTE_FILES := $(addprefix $(ROOT)/flow/engine/,route.mk global_route.tcl)
 engine_BLOCK_LIBERTY = $(SLICE_LIB_SLOW)
 engine_BLOCK_NETLISTS = $(BUILD)/slice/final.v
 
@@ -31,5 +31,10 @@ $(BUILD)/engine/synth.v: $(KEYS)/engine_slice_views.key
 
 # picture of the placed engine
 doc/images/engine_placed.png: $(BUILD)/engine/place.def
+	DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$(ROOT)/$@ EXTRA_LEFS='$(SLICE_LEF)' \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(ROOT)/flow/engine/picture.tcl
+
+# picture of the routed engine
+doc/images/engine_routed.png: $(BUILD)/engine/final.def
 	DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$(ROOT)/$@ EXTRA_LEFS='$(SLICE_LEF)' \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(ROOT)/flow/engine/picture.tcl

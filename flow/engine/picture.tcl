@@ -1,4 +1,4 @@
-# picture of the placed engine
+# picture of the engine from its DEF
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {

@@ -14,11 +14,12 @@ set half_channel 5.0
 # Each stretch of the spine takes the units of its place in the data flow.
 # Guides are closed to other cells, so they keep to the middle of the
 # spine and leave strips along both slice rows, where port buffers, clock
-# buffers and repair buffers are placed. The end guides reach the die's
-# edges, because the port registers crowd the way in from the pins when
-# they stop at the slices. A cell joins the first guide with a prefix of
-# its name.
+# buffers and repair buffers are placed, and an end strip at each edge for
+# the port buffers. The end guides reach over the end margins, because the
+# port registers crowd the way in from the pins when they stop at the
+# slices. A cell joins the first guide with a prefix of its name.
 set strip 4.5
+set end_strip 8.0
 set column_x {}
 for {set column 0} {$column < 4} {incr column} {
   lappend column_x [lindex [dict get $geometry slice$column] 0]
@@ -28,7 +29,7 @@ set middle_high [expr {$width / 2 + $slice_width / 2}]
 set guides {}
 lappend guides [list west \
   {u_regs. u_core_ctrl. u_distributor. u_spine.u_trunk_0. u_spine.u_column0_ u_collector.merge[0].} \
-  0 [expr {[lindex $column_x 1] - $half_channel}]]
+  $end_strip [expr {[lindex $column_x 1] - $half_channel}]]
 lappend guides [list column1 \
   {u_spine.u_trunk_1. u_spine.u_column1_ u_collector.merge[1].} \
   [expr {[lindex $column_x 1] - $half_channel}] $middle_low]
@@ -38,7 +39,7 @@ lappend guides [list column2 \
   $middle_high [expr {[lindex $column_x 3] - $half_channel}]]
 lappend guides [list east \
   {u_spine.u_trunk_3. u_collector.} \
-  [expr {[lindex $column_x 3] - $half_channel}] $width]
+  [expr {[lindex $column_x 3] - $half_channel}] [expr {$width - $end_strip}]]
 
 # names come from the database with their brackets escaped
 set members [dict create]

@@ -4,3 +4,4 @@
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW_DIR)/global_route.tcl

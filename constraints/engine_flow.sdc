@@ -71,6 +71,8 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[39]}]
 # The core chains carry data only while shifting at 10 ns. In the functional mode scan_en keeps
 # every scan input unselected and no one reads scan_out, so their paths get the shift period
 # (11 core cycles) in place of one core cycle, with the hold check left at the launch edge.
+# The equivalence checks, run with scan_en held at 0, prove that no register or functional
+# output depends on scan_in in this mode, so no functional path is relaxed.
 set shift_cycles 11
 set_multicycle_path -setup $shift_cycles -from $core_scan_in
 set_multicycle_path -hold [expr {$shift_cycles - 1}] -from $core_scan_in

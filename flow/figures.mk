@@ -45,10 +45,15 @@ flat_inputs = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
 	FLAT_ENGINE_SPEF=$(or $(FLAT_ENGINE_SPEF),$(call flat_spef,engine,$(2))) \
 	FLAT_SLICE_SPEF=$(or $(FLAT_SLICE_SPEF),$(call flat_spef,slice,$(2)))
 
+# The router's timer gave 8 ps less setup slack than OpenSTA inside one
+# slice on the same files. It stays the default because it is the faster
+# and the more pessimistic. FLAT_TIMER="sta -no_init -exit" gives OpenSTA's.
+FLAT_TIMER ?= $(LAYOUT_SCRIPT)
+
 # $(call flat_run,SCRIPT,MODE,CORNER,LOG) runs one session and keeps its log.
 define flat_run
 	@mkdir -p $(FIGURES_DIR)
-	@$(call flat_inputs,$(2),$(3)) $(LAYOUT_SCRIPT) $(ROOT)/scripts/$(1).tcl > $(FIGURES_DIR)/$(4).log 2>&1; \
+	@$(call flat_inputs,$(2),$(3)) $(FLAT_TIMER) $(ROOT)/scripts/$(1).tcl > $(FIGURES_DIR)/$(4).log 2>&1; \
 	status=$$?; \
 	grep -E '^(FIGURE|PASS|FAIL|parasitics:|[0-9]+ sinks|latest|earliest)' $(FIGURES_DIR)/$(4).log; \
 	if [ $$status != 0 ]; then \

@@ -11,17 +11,19 @@ if {$endpoints == 0} {
 set missed 0
 foreach check {setup hold} {
     set delay [dict get {setup max hold min} $check]
-    with_output_to_variable slack_report { report_worst_slack -$delay -digits 4 }
-    if {![regexp {worst slack (?:max|min) (-?[0-9.]+)} $slack_report -> worst]} {
-        fail "no $check slack in '$slack_report'"
-    }
+    set worst [worst_slack -$delay]
     set total [total_negative_slack -$delay]
+    if {![string is double -strict $worst] || ![string is double -strict $total]} {
+        fail "no $check slack ('$worst', '$total')"
+    }
     puts [format "FIGURE flat %s %s %s wns_ps %.1f tns_ps %.1f" $mode $corner $check $worst $total]
     if {$worst < 0} {
         incr missed
     }
 }
 
+report_checks -path_delay max -digits 1
+report_checks -path_delay min -digits 1
 report_checks -path_delay max -group_path_count 5 -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1
 

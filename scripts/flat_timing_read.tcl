@@ -76,13 +76,13 @@ if {![regexp {Found (\d+) unannotated drivers\.(.*?)Found \d+ partially} $annota
 set loaded {}
 foreach name $listed {
     set driver [get_pins -quiet $name]
-    if {[llength $driver] == 0} {
-        set driver [get_ports -quiet $name]
-    }
-    if {[llength $driver] == 0} {
+    if {[llength $driver] > 0} {
+        set net [get_nets -quiet -of_objects $driver]
+    } elseif {[llength [get_ports -quiet $name]] > 0} {
+        set net [get_nets -quiet $name]
+    } else {
         fail "unannotated driver $name is neither a pin nor a port"
     }
-    set net [get_nets -quiet -of_objects $driver]
     if {[llength $net] > 0 && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
         lappend loaded $name
     }

@@ -1,8 +1,8 @@
 #!/bin/sh
 # usage: four_state.sh WORK_DIR [NETLIST...]
 # With no netlist the engine's RTL is simulated, else the netlists of the
-# engine and the slice. SIMULATE holds the
-# simulator's command, which takes a file list as its last argument.
+# engine and the slice. SIMULATE holds the simulator's command, which takes
+# a file list as its last argument.
 set -e
 work=$1
 here=$(cd "$(dirname "$0")" && pwd)

@@ -47,9 +47,9 @@ define ci_step
 	exit $$status
 endef
 
-# bench and mutants on the RTL of both levels
+# bench, coverage and mutants on the RTL of both levels
 ci-slice-bench:
-	$(call ci_step,slice-bench,$(SIGNOFF) run signoff/slice.toml --only lock$(ci_comma)design$(ci_comma)bench \
+	$(call ci_step,slice-bench,$(SIGNOFF) run signoff/slice.toml --only lock$(ci_comma)design$(ci_comma)bench$(ci_comma)coverage \
 		-j $(CI_SIGNOFF_CORES) --out $(CI_SIGNOFF)/slice-bench)
 
 ci-engine-bench:

@@ -13,7 +13,7 @@ SIGNOFF ?= signoff
 
 # longest first
 CI_STEPS := engine-mutants slice-mutants slice-flow engine-bench slice-bench slice-equivalence \
-	slice-early engine-early slice-targets
+	slice-early engine-early slice-targets four-state
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -53,7 +53,7 @@ ci-slice-bench:
 		-j $(CI_SIGNOFF_CORES) --out $(CI_SIGNOFF)/slice-bench)
 
 ci-engine-bench:
-	$(call ci_step,engine-bench,$(SIGNOFF) run signoff/engine.toml --only lock$(ci_comma)design$(ci_comma)bench \
+	$(call ci_step,engine-bench,$(SIGNOFF) run signoff/engine.toml --only lock$(ci_comma)design$(ci_comma)bench$(ci_comma)coverage \
 		-j $(CI_SIGNOFF_CORES) --out $(CI_SIGNOFF)/engine-bench)
 
 ci-slice-mutants:
@@ -110,3 +110,7 @@ ci-slice-targets: ci-slice-flow
 		$(LAYOUT_SCRIPT) $(ROOT)/scripts/check_targets.tcl)
 
 ci_comma := ,
+
+# four-state simulation of the RTL from an all-unknown start
+ci-four-state:
+	$(call ci_step,four-state,$(MAKE) --no-print-directory -j 1 four-state-rtl)

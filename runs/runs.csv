@@ -13,3 +13,4 @@ engine-03,engine,5160d59,detailed placement,-362.4,-553451,66.1,,not run,,engine
 engine-04,engine,75f16b8 (working copy),detailed placement,44.4,0,62.7,,not run,,engine-03.rst
 engine-05,engine,75f16b8 (working copy),detailed placement,-345.8,-3386,57.7,,not run,,engine-03.rst
 engine-06,engine,75f16b8,detailed placement,42.6,0,65.1,,not run,,engine-03.rst
+slice-08,slice,75f16b8,GDS (M5 straps 0.216 um; sign-off power ir slack routing clocks),28.8,0,9.9,0,not run,,slice-08.rst

@@ -1,0 +1,117 @@
+Verification
+============
+
+The engine is verified at its ports against a cycle-accurate reference
+model, written from the interface specification apart from the RTL. The
+testbench drives the engine and the model with the same inputs and compares
+every output port in every cycle after reset, and data whenever it is
+valid. It also checks every result against y computed directly from the
+random W, A, B and x of the run, so a fault of the model is caught too. The
+slice is tested where it stands, as the eight instances of the engine.
+
+Testbench runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - content
+   * - ``workload``
+     - one tile with K = 1,024, eight tokens on eight adapters, streams
+       always valid and the result always ready; prints
+       ``FIGURE tile_cycles``
+   * - ``stalls``
+     - random valid and ready on all three streams, a long result
+       back-pressure and input starvation inside a tile
+   * - ``tables``
+     - tables written during a run (they take effect at the next START),
+       tokens disabled and enabled between runs, K = 2
+   * - ``core_reset``
+     - ``rst_n`` alone for 4 clk cycles in the base pass, the gather and
+       the up-projection; a queued START discarded by the reset; a START
+       in the first hclk cycle after; a reset through the test-mode bypass
+   * - ``fabric_reset``
+     - ``hresetn`` alone for 2 hclk cycles in mid-traffic and in each cycle
+       of the START handshake; a write and a read in the first hclk cycle
+       after it
+   * - ``both_resets``
+     - the power-up reset from the start state, and both resets together
+       in mid-traffic and in each cycle of the handshake
+   * - ``registers``
+     - BUSY in the read right after START, REFUSED, write-1-to-clear,
+       unmapped offsets, ignored byte and halfword writes
+
+AHB-Lite assertions hold in every run: ``hreadyout`` is high, also in
+reset, ``hresp`` is OKAY and ``hrdata`` is 0 outside a read data phase. A
+run of one tile with K = 4,096 (``longest``) passes too, but takes 27 s and
+is kept out of the sign-off list, whose runs must take under 40 s together.
+The seven runs take 13 s in the simulator.
+
+Coverage and mutants
+--------------------
+
+The runs reach every line and branch of the RTL: 618 lines and 243
+branches of the engine, 175 and 68 of the slice. Of the drawn mutants the
+benches catch 27 of 30 and 19 of 20 in the slice's control, and 27 of 30
+and 20 of 20 in the engine. The survivors leave every port unchanged in
+every cycle, so no port-level test can catch them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - survivor
+     - why it is not seen at the ports
+   * - clock of lane 2's accumulator gate inverted
+     - the register moves to the falling edge, and the accumulator's
+       updates are at least three cycles apart; only timing analysis sees
+       the half-cycle paths
+   * - one bit of ``acc_3``'s reset value inverted
+     - the one accumulate it causes after reset adds a dot-product register
+       that is itself reset to 0, and every block restarts the accumulator
+   * - one bit of the A word's reset value inverted
+     - the A word is always loaded before a rank step uses it
+   * - reset of ``base_3`` lost
+     - ``base_2`` clears it in the second reset cycle, and the first pass
+       of each entry ignores the read data
+   * - the weight buffer's third entry written on every push
+     - the ready rule keeps the buffer at three beats or fewer, so the
+       entry at the write pointer is always free
+
+A scan unload right after reset would show the reset-value survivors in a
+netlist; it is not part of the bench.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - what it does
+   * - four-state simulation
+     - the RTL and the netlists from an all-unknown start, with the resets at
+       their minimum lengths; fails if a control output is unknown after its
+       domain's reset (``make four-state``)
+   * - scan shift
+     - shifts every chain of the routed netlist and fails on a broken, short
+       or crossed chain (``make slice-scan``)
+   * - SLVT share
+     - counts the threshold flavours of the standard cells of both levels,
+       the slices eight times (``make vt-share``)
+   * - flat timing and clock tree
+     - the whole engine flat, each slice's netlist and parasitics by path,
+       setup and hold in both modes at SS and FF, and the clock insertion
+       and skew over every flop and macro clock pin (``make flat-timing
+       clock-tree``)
+   * - floorplan and scan targets
+     - utilization, keep-outs, pin sides, macro orientation, channels,
+       chains and routing layers of the placed levels
+       (``scripts/check_targets.tcl``)
+
+Each was seen to fail on a bad input. Skew is the spread of the late
+arrival of the rising clock edge over every flop and macro clock pin at one
+corner, with clock-gate pins left out.

@@ -42,7 +42,12 @@ export PDN_TCL = $(ENGINE_FLOW_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
 export SCAN_EXCLUDE = *_sync.first_stage* *_sync.data_out*
 
-include $(ENGINE_FLOW_DIR)/route.mk
+# routing layers
+# Over the slices only M7 is free, because the abstract blocks M1 to M6.
+# Clock nets above the leaves keep to M6 and M7.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M6
 
 # placement
 export PLACE_DENSITY = 0.60
@@ -57,6 +62,7 @@ export SCAN_STRIPE_HEIGHT = 4.32
 export SCAN_BUFFER = BUFx2_ASAP7_75t_R
 
 include $(ENGINE_FLOW_DIR)/cts.mk
+include $(ENGINE_FLOW_DIR)/route.mk
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(ENGINE_FLOW_DIR)/layer_rc.tcl

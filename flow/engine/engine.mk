@@ -10,7 +10,7 @@ engine_TOP := lgu_engine
 engine_RTL = $(sort $(wildcard $(ROOT)/rtl/lib/*.sv) $(wildcard $(ROOT)/rtl/top/*.sv))
 engine_PARAMETERS :=
 engine_SDC = $(firstword $(wildcard $(ROOT)/constraints/engine_flow.sdc) $(ENGINE_STANDIN_SDC))
-engine_FLOORPLAN_FILES := $(addprefix $(ROOT)/flow/engine/,config.mk route.mk geometry.tcl outline.tcl layer_rc.tcl \
+engine_FLOORPLAN_FILES := $(addprefix $(ROOT)/flow/engine/,config.mk geometry.tcl outline.tcl layer_rc.tcl \
 	pins.tcl slices.tcl tapcell.tcl regions.tcl pdn.tcl) $(ROOT)/flow/common/scan_swap.tcl \
 	$(SLICE_LEF) $(SLICE_LIB_SLOW)
 engine_PLACE_FILES := $(ROOT)/flow/engine/config.mk $(ROOT)/flow/common/scan_stitch.tcl

@@ -17,8 +17,11 @@ set half_channel 5.0
 # buffers and repair buffers are placed, and an end strip at each edge for
 # the port buffers. The end guides reach over the end margins, because the
 # port registers crowd the way in from the pins when they stop at the
-# slices. A cell joins the first guide with a prefix of its name.
-set strip 4.5
+# slices. A cell joins the first guide with a prefix of its name. The
+# strips are 6 um tall, because with 4.5 um the repairs after global
+# routing found no room for their buffers and left long nets past the
+# slew limit.
+set strip 6.0
 set end_strip 8.0
 set column_x {}
 for {set column 0} {$column < 4} {incr column} {

@@ -6,12 +6,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # spine and channels
 #
 # M5 and M6 stop at the slice halos, and M6 stays sparse because the
-# spine's buses need its tracks. M8 and M9 carry power only, at the 20 um
-# offset of the VDD and VSS bump grids.
+# spine's buses need its tracks. M5 stands every 5.4 um, as in the slice,
+# because at 10.8 um the rails at the west end of the spine dropped 2.6%
+# from the bumps. M8 and M9 carry power only, at the 20 um offset of the
+# VDD and VSS bump grids.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 18.4 -pitch 40 -offset 10

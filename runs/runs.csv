@@ -14,3 +14,9 @@ engine-04,engine,75f16b8 (working copy),detailed placement,44.4,0,62.7,,not run,
 engine-05,engine,75f16b8 (working copy),detailed placement,-345.8,-3386,57.7,,not run,,engine-03.rst
 engine-06,engine,75f16b8,detailed placement,42.6,0,65.1,,not run,,engine-03.rst
 slice-08,slice,75f16b8,GDS (M5 straps 0.216 um; sign-off power ir slack routing clocks),28.8,0,9.9,0,not run,,slice-08.rst
+engine-07,engine,75f16b8,clock tree (gated branches unbalanced; skew 239 ps),-77.2,,-77.0,,not run,,engine-07.rst
+engine-08,engine,75f16b8,global route (overflow),16.7,0,8.1,3035,not run,,engine-07.rst
+engine-09,engine,75f16b8,global route (overflow),19.9,0,6.3,2318,not run,,engine-07.rst
+engine-10,engine,75f16b8,GDS (sign-off: slew on 42 pins),33.3,0,1.1,0,0,63081 (77%),engine-10.rst
+engine-11,engine,75f16b8,GDS (sign-off: levels and record fail; ir open),46.6,0,4.6,0,0,63856 (78%),engine-11.rst
+engine-12,engine,75f16b8,GDS (sign-off groups without drc; ir 1.67%),32.7,0,5.0,0,not run,,engine-11.rst

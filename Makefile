@@ -181,3 +181,4 @@ FORCE:
 
 include $(ROOT)/flow/ci.mk
 include $(ROOT)/flow/figures.mk
+include $(ROOT)/flow/signoff.mk

@@ -1,0 +1,18 @@
+# sign-off of both levels
+# make signoff builds each level to GDS, runs the sign-off command on the
+# slice and then on the engine, which needs the slice's passing run, and
+# then the project's own figures. It fails if any of them fails.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff signoff-slice signoff-engine
+
+signoff: signoff-engine
+	$(MAKE) --no-print-directory -k figures
+
+signoff-slice:
+	$(MAKE) --no-print-directory -j 1 slice-final slice-views slice-scan
+	$(SIGNOFF) run signoff/slice.toml -j $(SIGNOFF_JOBS)
+
+signoff-engine: signoff-slice
+	$(MAKE) --no-print-directory -j 1 engine-final engine-scan
+	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS)

@@ -38,7 +38,9 @@ vt-share:
 # flow's final report.
 FLAT_ENGINE_NETLIST ?= $(BUILD)/engine/final.v
 FLAT_SLICE_NETLIST ?= $(BUILD)/slice/final.v
-flat_spef = $(firstword $(wildcard $(BUILD)/signoff/$(1)/parasitics/$(2).spef) \
+# sign-off names its extraction by the kit's corner (SS, FF)
+spef_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,$(1)))
+flat_spef = $(firstword $(wildcard $(BUILD)/signoff/$(1)/parasitics/$(call spef_corner,$(2)).spef) \
 	$(wildcard $(BUILD)/flow_$(1)/results/asap7/$(1)/base/6_final.spef) missing-$(1)-$(2).spef)
 flat_inputs = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
 	FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \

@@ -5,7 +5,7 @@ The plan was reviewed twice before design work by reviewers who had no part
 in it and worked from the requirements and the plan alone. Each finding
 below is a failing case that the reviewer worked through. The fix is the
 change made to the plan; the last column names the test or run that covers
-it. Runs that have not been made yet are marked as planned.
+it.
 
 First review
 ------------
@@ -60,9 +60,8 @@ First review
      - Synchronous resets everywhere. After the second review no flip-flop
        has an asynchronous clear. Clock gates are forced open in reset, and
        the don't-use list keeps SDF* and ICG*.
-     - Placed netlists of both levels (scan flops swapped in); the scan
-       shift simulation through every chain is planned with the stitched
-       chains.
+     - Scan shift simulation of the routed engine through all 40 chains
+       (27,363 flops; ``make engine-scan``).
    * - DR-6
      - The IR analysis would charge each macro its placeholder internal
        power plus the stated 1.8 mW.
@@ -70,22 +69,22 @@ First review
      - The run-time copy of the macro Liberty has no internal power; the
        1.8 mW is added as the stated macro power at the slice level. Bumps
        are modelled as VDD and VSS on 40 um grids offset by 20 um.
-     - Planned: slice and engine sign-off power and IR reports.
+     - Slice sign-off power and IR (slice-09: 23.5 mW, of it 15.6 mW in
+       the macros; 0.852% drop); engine sign-off IR (engine-13).
    * - DR-7
      - With M5 straps only over the macros, lane rows between two M6 straps
        had no via path to the M6 supply pins.
      - high
      - M5 straps across the whole slice core, crossing the macros too.
-     - Slice floorplan and placement; planned: the slice's grid check and
-       IR drop in sign-off.
+     - The slice's grid and IR checks in sign-off (slice-09).
    * - DR-8
      - The clock insertion budget was met only by luck: about 550 ps of the
        600 ps limit with RVT repeaters and a stock slice tree.
      - medium
      - LVT trunk and H-tree on M6 and M7 with a double-width rule; slice
        tree built with M5's wire resistance, at most 250 ps.
-     - Planned: insertion delay and skew measured flat on the routed
-       engine.
+     - Flat insertion delay and skew on the routed engine: 483 ps and
+       54 ps at SS (``make clock-tree``, engine-13).
 
 Second review
 -------------
@@ -128,16 +127,18 @@ Second review
      - The budgets count from the mean clock arrival at the engine's port
        registers. Integration must clock the neighbours' registers at the
        same latency, within the stated tolerance.
-     - Sign-off timing (port budgets from the mean arrival, and the clocks
-       check of port registers); planned on the routed engine.
+     - Sign-off timing of the routed engine: port budgets from the mean
+       arrival, and the clocks check of the port registers (engine-13).
    * - R2-4
      - The engine IR analysis seemed to have no current for the slices, so
        its 2% share could pass with the top's current alone.
      - high
-     - No change. Sign-off charges a hardened block with the power of its
-       own run, which includes the 8 x 1.8 mW of its macros.
-     - Planned: the first full engine run, whose power report must equal
-       the top plus eight slices.
+     - No change to the plan. Sign-off charges each hardened block with the
+       power of its own run (23.5 mW a slice, 15.6 mW of it in the macros),
+       so the case does not hold. With that current the engine grid misses
+       its share (engine-13), which is listed as open.
+     - Engine sign-off IR (engine-13): drop at the slice pins of 6.0% on
+       VDD and 7.2% on VSS, against 2%.
    * - R2-5
      - A one-cycle core reset released the collector before the slices,
        which still held old results, so every later result was shifted.

@@ -26,9 +26,6 @@ sources.VDD = [
     ["M9", 30.000, 170.000],
     ["M9", 30.000, 174.000],
     ["M9", 30.000, 178.000],
-    ["M9", 30.000, 202.000],
-    ["M9", 30.000, 206.000],
-    ["M9", 30.000, 210.000],
     ["M9", 70.000, 2.000],
     ["M9", 70.000, 6.000],
     ["M9", 70.000, 10.000],
@@ -54,9 +51,6 @@ sources.VDD = [
     ["M9", 70.000, 170.000],
     ["M9", 70.000, 174.000],
     ["M9", 70.000, 178.000],
-    ["M9", 70.000, 202.000],
-    ["M9", 70.000, 206.000],
-    ["M9", 70.000, 210.000],
     ["M9", 110.000, 2.000],
     ["M9", 110.000, 6.000],
     ["M9", 110.000, 10.000],
@@ -82,9 +76,6 @@ sources.VDD = [
     ["M9", 110.000, 170.000],
     ["M9", 110.000, 174.000],
     ["M9", 110.000, 178.000],
-    ["M9", 110.000, 202.000],
-    ["M9", 110.000, 206.000],
-    ["M9", 110.000, 210.000],
     ["M9", 150.000, 2.000],
     ["M9", 150.000, 6.000],
     ["M9", 150.000, 10.000],
@@ -110,9 +101,6 @@ sources.VDD = [
     ["M9", 150.000, 170.000],
     ["M9", 150.000, 174.000],
     ["M9", 150.000, 178.000],
-    ["M9", 150.000, 202.000],
-    ["M9", 150.000, 206.000],
-    ["M9", 150.000, 210.000],
     ["M9", 190.000, 2.000],
     ["M9", 190.000, 6.000],
     ["M9", 190.000, 10.000],
@@ -138,9 +126,6 @@ sources.VDD = [
     ["M9", 190.000, 170.000],
     ["M9", 190.000, 174.000],
     ["M9", 190.000, 178.000],
-    ["M9", 190.000, 202.000],
-    ["M9", 190.000, 206.000],
-    ["M9", 190.000, 210.000],
     ["M9", 230.000, 2.000],
     ["M9", 230.000, 6.000],
     ["M9", 230.000, 10.000],
@@ -166,9 +151,6 @@ sources.VDD = [
     ["M9", 230.000, 170.000],
     ["M9", 230.000, 174.000],
     ["M9", 230.000, 178.000],
-    ["M9", 230.000, 202.000],
-    ["M9", 230.000, 206.000],
-    ["M9", 230.000, 210.000],
     ["M9", 270.000, 2.000],
     ["M9", 270.000, 6.000],
     ["M9", 270.000, 10.000],
@@ -194,9 +176,6 @@ sources.VDD = [
     ["M9", 270.000, 170.000],
     ["M9", 270.000, 174.000],
     ["M9", 270.000, 178.000],
-    ["M9", 270.000, 202.000],
-    ["M9", 270.000, 206.000],
-    ["M9", 270.000, 210.000],
     ["M9", 310.000, 2.000],
     ["M9", 310.000, 6.000],
     ["M9", 310.000, 10.000],
@@ -222,9 +201,6 @@ sources.VDD = [
     ["M9", 310.000, 170.000],
     ["M9", 310.000, 174.000],
     ["M9", 310.000, 178.000],
-    ["M9", 310.000, 202.000],
-    ["M9", 310.000, 206.000],
-    ["M9", 310.000, 210.000],
     ["M9", 350.000, 2.000],
     ["M9", 350.000, 6.000],
     ["M9", 350.000, 10.000],
@@ -250,9 +226,6 @@ sources.VDD = [
     ["M9", 350.000, 170.000],
     ["M9", 350.000, 174.000],
     ["M9", 350.000, 178.000],
-    ["M9", 350.000, 202.000],
-    ["M9", 350.000, 206.000],
-    ["M9", 350.000, 210.000],
     ["M9", 390.000, 2.000],
     ["M9", 390.000, 6.000],
     ["M9", 390.000, 10.000],
@@ -278,9 +251,6 @@ sources.VDD = [
     ["M9", 390.000, 170.000],
     ["M9", 390.000, 174.000],
     ["M9", 390.000, 178.000],
-    ["M9", 390.000, 202.000],
-    ["M9", 390.000, 206.000],
-    ["M9", 390.000, 210.000],
 ]
 sources.VSS = [
     ["M9", 10.000, 22.000],
@@ -533,29 +503,4 @@ sources.VSS = [
     ["M9", 370.000, 190.000],
     ["M9", 370.000, 194.000],
     ["M9", 370.000, 198.000],
-    ["M9", 410.000, 22.000],
-    ["M9", 410.000, 26.000],
-    ["M9", 410.000, 30.000],
-    ["M9", 410.000, 34.000],
-    ["M9", 410.000, 38.000],
-    ["M9", 410.000, 62.000],
-    ["M9", 410.000, 66.000],
-    ["M9", 410.000, 70.000],
-    ["M9", 410.000, 74.000],
-    ["M9", 410.000, 78.000],
-    ["M9", 410.000, 102.000],
-    ["M9", 410.000, 106.000],
-    ["M9", 410.000, 110.000],
-    ["M9", 410.000, 114.000],
-    ["M9", 410.000, 118.000],
-    ["M9", 410.000, 142.000],
-    ["M9", 410.000, 146.000],
-    ["M9", 410.000, 150.000],
-    ["M9", 410.000, 154.000],
-    ["M9", 410.000, 158.000],
-    ["M9", 410.000, 182.000],
-    ["M9", 410.000, 186.000],
-    ["M9", 410.000, 190.000],
-    ["M9", 410.000, 194.000],
-    ["M9", 410.000, 198.000],
 ]

@@ -259,7 +259,8 @@ measured cell area is smaller than estimated while the macros are not, and
 a square slice keeps the engine near 2:1. The tree, hold buffers and repair
 raise the routed utilization to 55%.
 
-The engine outline follows from the slice. Four slices of 85 um with three
+The RTL is frozen at 75f16b8 with these sizes, and the outline below is
+fixed with it. The engine outline follows from the slice. Four slices of 85 um with three
 10 um channels and two end margins of at least 5 um need 380 um; two slices
 of 85.05 um, a spine of at least 30 um and 1 um at each edge need 202.1 um.
 Holding 2:1 and rounding to a pair of rows gives 405 x 202.5 um, so the

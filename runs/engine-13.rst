@@ -19,6 +19,10 @@ ones belonged to a wider outline.
            fail drop/VDD: 6.0014 % (at most 2), 42 mV at u_slice4 (60.018, 43.573)
            fail drop/VSS: 7.239 % (at most 2), 50.7 mV at u_slice7 (344.994, 43.957)
    PASS  mutants      2 of 2 items passed, 1558 s
+   FAIL  drc          3 of 4 items passed, 2439 s
+           fail rule/M4.W.3: 525 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (309.38, 38.24) in lgu_engine ...
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL engine (not signed off): 27 passed; failed: ir, drc
 
 The project's own figures on the same layout, flat across the hierarchy
 with each slice's extracted parasitics:
@@ -45,7 +49,16 @@ with each slice's extracted parasitics:
    * - four-state simulation of the final netlists
      - no unknown output
 
-The IR drop is the one miss. Each slice is charged the 23.5 mW of its own
+Two checks fail. Every M4.W.3 marker lies inside a slice, over its store.
+The engine on the slice with 0.12 um M5 straps (engine-11) passed drc, so
+the marks came with the 0.216 um straps of slice-08, most likely as M4
+shapes of their vias onto the macros' M4 supply stripes. The slice's own
+run checked 36 of its 81 windows and found none; the engine's run sampled
+173 windows across all eight copies. The slice's drc result therefore does
+not stand, and the strap width must be chosen again with the via shapes
+checked on every window.
+
+The IR drop is the other miss. Each slice is charged the 23.5 mW of its own
 run, so the grid carries 188 mW to the slices' M6 pins. The engine's M8 and
 M9 straps are 1.6 um wide at a 40 um pitch per rail, and the drop builds up
 in them and in the M7 straps over the slices. One try with 8 um straps

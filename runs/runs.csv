@@ -21,4 +21,4 @@ engine-10,engine,75f16b8,GDS (sign-off: slew on 42 pins),33.3,0,1.1,0,0,63081 (7
 engine-11,engine,75f16b8,GDS (sign-off: levels and record fail; ir open),46.6,0,4.6,0,0,63856 (78%),engine-11.rst
 engine-12,engine,75f16b8,GDS (sign-off groups without drc; ir 1.67%),32.7,0,5.0,0,not run,,engine-11.rst
 slice-09,slice,3a32e46,GDS (whole sign-off PASS),28.8,0,9.9,0,0,3749 (55%),slice-09.rst
-engine-13,engine,8835adf,GDS (whole sign-off: ir fails),,0,,0,,,engine-13.rst
+engine-13,engine,8835adf,GDS (whole sign-off: ir and drc fail),38.2,0,2.3,0,525,,engine-13.rst

@@ -1,7 +1,8 @@
 # continuous integration
 # make ci runs every step, the independent ones side by side, and fails at
 # the end if any step failed. Each step leaves its log and its verdict
-# with the time taken under build/ci.
+# with the time taken under build/ci. The run-time platform is made first,
+# alone, since several steps need it and must not make it side by side.
 include $(ROOT)/tools/equivalence.mk
 
 CI_DIR := $(BUILD)/ci
@@ -21,7 +22,8 @@ ci:
 	@rm -rf $(CI_DIR)/steps
 	@mkdir -p $(CI_DIR)/steps
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -j $(CI_JOBS) $(addprefix ci-,$(CI_STEPS)); \
+	$(MAKE) --no-print-directory -j 1 $(PLATFORM_DONE) \
+	&& $(MAKE) --no-print-directory -k -j $(CI_JOBS) $(addprefix ci-,$(CI_STEPS)); \
 	status=$$?; \
 	echo; \
 	for step in $(CI_STEPS); do \

@@ -7,7 +7,8 @@ key=$1
 text=$2
 shift 2
 mkdir -p "$(dirname "$key")"
-new=$key.new
+# a name of its own, so that makes running side by side never share it
+new=$key.new.$$
 {
     printf '%s\n' "$text"
     for path in "$@"; do

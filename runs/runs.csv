@@ -22,3 +22,5 @@ engine-11,engine,75f16b8,GDS (sign-off: levels and record fail; ir open),46.6,0,
 engine-12,engine,75f16b8,GDS (sign-off groups without drc; ir 1.67%),32.7,0,5.0,0,not run,,engine-11.rst
 slice-09,slice,3a32e46,GDS (whole sign-off PASS),28.8,0,9.9,0,0,3749 (55%),slice-09.rst
 engine-13,engine,8835adf,GDS (whole sign-off: ir and drc fail),38.2,0,2.3,0,525,,engine-13.rst
+slice-10,slice,75f16b8,GDS (whole sign-off: ir fails at 1.09%),31.6,0,10.2,0,0,3760 (55%),slice-10.rst
+slice-11,slice,75f16b8,GDS (whole sign-off PASS),28.1,0,9.2,0,0,3768 (55%),slice-11.rst

@@ -3,6 +3,7 @@ BUILD := $(ROOT)/build
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 6
 SIGNOFF_SDC_DIR ?= /opt/signoff
+PYTHON_EXE ?= python3
 
 include $(ROOT)/tools/tools.mk
 
@@ -44,10 +45,12 @@ slice_PARAMETERS := LANES=8
 slice_RESETS := rst_n
 slice_SDC = $(firstword $(wildcard $(ROOT)/constraints/slice_flow.sdc) $(SLICE_STANDIN_SDC))
 slice_FLOORPLAN_FILES := $(addprefix $(ROOT)/flow/slice/,config.mk floorplan.tcl pins.tcl macros.tcl \
-	pdn.tcl check_taps.tcl) $(ROOT)/flow/common/scan_swap.tcl
+	pdn.tcl store_vias.tcl check_taps.tcl) $(ROOT)/flow/common/scan_swap.tcl
 slice_PLACE_FILES := $(ROOT)/flow/slice/place.mk $(ROOT)/flow/common/scan_stitch.tcl
 slice_CTS_FILES := $(addprefix $(ROOT)/flow/slice/,cts.mk clock_tree_start.tcl clock_tree_repair.tcl)
 slice_ROUTE_FILES := $(ROOT)/flow/slice/route.mk
+# the slice's via cells are renamed, since the engine's GDS merges them
+slice_GDS_PREFIX := lgu_slice_
 
 # stage rules of one level
 # $(call level_rules,LEVEL) gives build/LEVEL/synth.v, floorplan.odb,
@@ -123,9 +126,10 @@ $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/route.odb
 	cp $$($(1)_RESULTS)/scan_chains.txt $(BUILD)/$(1)/scan_chains.txt
 	cp $$($(1)_RESULTS)/6_final.odb $$@
 
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/prefix_vias.py
 	$$($(1)_ORFS) do-gds
-	cp $$($(1)_RESULTS)/6_final.gds $$@
+	$$(if $$($(1)_GDS_PREFIX),$(PYTHON_EXE) $(ROOT)/flow/common/prefix_vias.py \
+		$$($(1)_RESULTS)/6_final.gds $$@ $$($(1)_GDS_PREFIX),cp $$($(1)_RESULTS)/6_final.gds $$@)
 
 $(BUILD)/$(1)/$$($(1)_TOP)_%.lib: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/write_views.tcl
 	DATABASE=$$< SDC=$$($(1)_SDC) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$* \

@@ -36,6 +36,7 @@ export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
 export POST_TAPCELL_TCL = $(SLICE_FLOW)/check_taps.tcl
 export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(SLICE_FLOW)/store_vias.tcl
 export PDN_M5_WIDTH = 0.216
 export PDN_M5_SPACING = 0.072
 export PDN_M5_PITCH = 5.4

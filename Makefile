@@ -141,7 +141,7 @@ $(BUILD)/$(1)/$$($(1)_TOP).lef: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/writ
 
 $(BUILD)/$(1)/scan_shift.log: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/scan_shift.sh \
 		$(ROOT)/flow/$(1)/scan_shift_tb.sv
-	$(ROOT)/flow/common/scan_shift.sh $(BUILD)/$(1)/final.v $(ROOT)/flow/$(1)/scan_shift_tb.sv \
+	VERILATE='$$(SCAN_SHIFT_VERILATE)' $(ROOT)/flow/common/scan_shift.sh $(BUILD)/$(1)/final.v $(ROOT)/flow/$(1)/scan_shift_tb.sv \
 		$(PLATFORM_DIR) $(BUILD)/$(1)/scan_shift $$($(1)_BLOCK_NETLISTS) > $$@.new 2>&1 \
 		|| { tail -20 $$@.new; exit 1; }
 	mv $$@.new $$@

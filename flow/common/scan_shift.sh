@@ -1,8 +1,9 @@
 #!/bin/sh
-# usage: scan_shift.sh NETLIST TESTBENCH PLATFORM_DIR WORK_DIR [BLOCK_NETLIST...]
+# usage: VERILATE=COMMAND scan_shift.sh NETLIST TESTBENCH PLATFORM_DIR WORK_DIR [BLOCK_NETLIST...]
 # Builds the netlist, and the netlists of the hardened blocks that it
 # instantiates, with cell models from the slow Liberty and runs the scan
-# shift testbench in Verilator. Fails on any broken or short chain.
+# shift testbench, compiled by COMMAND with Verilator's options. Fails on
+# any broken or short chain.
 set -e
 netlist=$(realpath "$1")
 testbench=$(realpath "$2")
@@ -53,7 +54,7 @@ for block in $blocks; do
     flops=$((flops + copies * block_flops))
 done
 
-verilator --binary --timing -O2 -j 8 --top-module scan_shift_tb \
+${VERILATE:?no simulator given} --binary --timing -O2 -j 8 --top-module scan_shift_tb \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
     --x-initial unique --x-assign unique -DFLOPS="$flops" -DSYNC_FLOPS="$sync_flops" \
     cells.v clock_gates.sv "$root/macros/fakeregfile_64x64.sv" $blocks "$netlist" "$testbench" \

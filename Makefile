@@ -70,7 +70,9 @@ $(KEYS)/$(1)_synth.key: FORCE
 $(BUILD)/$(1)/synth.v: $(KEYS)/$(1)_synth.key $(PLATFORM_DONE)
 	$$(call synthesize,$(1))
 
-$(KEYS)/$(1)_floorplan.key: FORCE
+# Each key that hashes a built file names it as a prerequisite, so that the
+# file is remade before it is hashed.
+$(KEYS)/$(1)_floorplan.key: FORCE $(BUILD)/$(1)/synth.v
 	@$(STAMP) $$@ "$(DONT_USE)" $(BUILD)/$(1)/synth.v $$($(1)_SDC) $$($(1)_FLOORPLAN_FILES) \
 		$(KEYS)/platform.key
 
@@ -79,7 +81,7 @@ $(BUILD)/$(1)/floorplan.odb: $(KEYS)/$(1)_floorplan.key $(BUILD)/$(1)/synth.v
 	$$($(1)_ORFS) do-yosys do-1_synth do-floorplan
 	cp $$($(1)_RESULTS)/2_floorplan.odb $$@
 
-$(KEYS)/$(1)_place.key: FORCE
+$(KEYS)/$(1)_place.key: FORCE $(BUILD)/$(1)/floorplan.odb
 	@$(STAMP) $$@ "" $(BUILD)/$(1)/floorplan.odb $$($(1)_PLACE_FILES)
 
 $(BUILD)/$(1)/place.odb: $(KEYS)/$(1)_place.key $(BUILD)/$(1)/floorplan.odb
@@ -104,14 +106,14 @@ endef
 # $(call layout_rules,LEVEL) gives build/LEVEL/cts.odb, route.odb, the final
 # database, DEF, netlist and GDS, and the abstract and timing views.
 define layout_rules
-$(KEYS)/$(1)_cts.key: FORCE
+$(KEYS)/$(1)_cts.key: FORCE $(BUILD)/$(1)/place.odb
 	@$(STAMP) $$@ "" $(BUILD)/$(1)/place.odb $$($(1)_CTS_FILES)
 
 $(BUILD)/$(1)/cts.odb: $(KEYS)/$(1)_cts.key $(BUILD)/$(1)/place.odb
 	$$($(1)_ORFS) do-cts
 	cp $$($(1)_RESULTS)/4_cts.odb $$@
 
-$(KEYS)/$(1)_route.key: FORCE
+$(KEYS)/$(1)_route.key: FORCE $(BUILD)/$(1)/cts.odb
 	@$(STAMP) $$@ "" $(BUILD)/$(1)/cts.odb $$($(1)_ROUTE_FILES)
 
 $(BUILD)/$(1)/route.odb: $(KEYS)/$(1)_route.key $(BUILD)/$(1)/cts.odb
@@ -172,8 +174,12 @@ ci-place: $(BUILD)/slice/floorplan.odb
 	tail -3 $(slice_WORK)/check_grid.log; \
 	test $$placed = 0 -a $$grid = 0
 
-# picture of the placed slice
+# pictures of the placed and routed slice
 doc/images/slice_placed.png: $(BUILD)/slice/place.def
+	DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$(ROOT)/$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit $(ROOT)/flow/common/picture.tcl
+
+doc/images/slice_routed.png: $(BUILD)/slice/final.def
 	DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$(ROOT)/$@ QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit $(ROOT)/flow/common/picture.tcl
 

@@ -1,4 +1,4 @@
-# picture of a placed level
+# picture of a placed or routed level
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {

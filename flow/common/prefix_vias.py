@@ -1,7 +1,9 @@
 # usage: prefix_vias.py IN.gds OUT.gds PREFIX
 # A GDS merge joins cells of the same name, so a hardened block's VIA_* cell
 # would take on the shapes of the level above's via of that name, and the
-# other way round. The block's via cells get a prefix of their own.
+# other way round. The block's via cells get a prefix of their own, and the
+# file is written without time stamps, so that the same layout gives the
+# same bytes.
 import sys
 
 import klayout.db as db
@@ -16,5 +18,7 @@ for cell in layout.each_cell():
         renamed += 1
 if not renamed:
     sys.exit(f"{source}: no VIA_ cell to rename")
-layout.write(target)
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(target, options)
 print(f"{target}: {renamed} via cells renamed with {prefix}")

@@ -50,7 +50,10 @@ Power
 
 The engine's supply pins are its M9 straps. Bumps are expected as VDD and
 VSS each on a 40 um square grid, offset from each other by 20 um, each a
-16 um pad on the M9 straps under it. The static IR-drop limit of 3% per
+16 um pad on the M9 straps under it. Measured from the engine's lower left
+corner, VDD bumps are centred at (30, 30) um and VSS bumps at (10, 10) um,
+each plus multiples of 40 um, which puts each pad over two M9 straps of
+its own net. The static IR-drop limit of 3% per
 rail is shared between the levels: 1% inside the slice and 2% for the
 engine grid down to the slice pins and the top's cells. The chip's own
 grid down to the bumps is outside that budget.

@@ -267,6 +267,54 @@ Holding 2:1 and rounding to a pair of rows gives 405 x 202.5 um, so the
 extra width goes to end margins of 17.5 um and the channels stay at 10 um,
 inside the limit of 12 um.
 
+Power grid
+----------
+
+The slice has M1 and M2 rails, M5 straps of 0.216 um in VDD and VSS pairs
+every 5.4 um across the core, and M6 straps of 0.288 um every 5.4 um, which
+are its supply pins. The macros' supply pins are M4 stripes 0.096 um tall.
+A via from a 0.216 um strap onto such a stripe has two cut rows and an M4
+shape of twice the minimum width, which the kit's rule M4.W.3 forbids. Over
+the macros the core straps therefore give way to straps of 0.12 um every
+2.7 um, whose vias have a single cut row and an M4 shape 0.024 um tall. They
+start 0.6 um into each macro, clear of the stripes' ends, where a strap
+would get a full-height via again. The slice's share of the IR-drop limit
+is 1%.
+
+The engine adds its own grid around and over the slices. The spine and
+channels have M5 straps of 0.12 um every 5.4 um and M6 straps every
+10.8 um. M7 straps of 0.544 um stand every 11.874 um for each net, an
+eighth of the 94.992 um slice pitch, with a VDD and a VSS strap either
+side of the middle of every slice, because the drop analysis feeds each
+slice supply pin at its middle. M8 and M9 carry power only, with a 1.6 um
+strap of each net every 8 um. The bumps are VDD and VSS each on a 40 um
+grid, VDD centred from (30, 30) um and VSS from (10, 10) um, and each
+16 um pad covers two M9 straps and crosses two M8 straps of its own net.
+
+Each slice draws 23.5 mW, or 33.6 mA, and the engine 198 mW in all, which
+is 2.4 W/mm2, so each bump feeds about 5.7 mA. A 1.6 um strap on M8 or M9
+has 0.25 ohm/um. A pad that lay 20 um along its M9 strap from the nearest
+M8 strap of its net would lose about 28 mV (4%) on that length alone, so
+every pad sits on crossings of its own net's M8 and M9 straps.
+
+Clock tree
+----------
+
+The core clock enters at the engine's northeast corner. A trunk of LVT
+buffers (BUFx16f) about 65 um apart runs west along the north edge of the
+spine to its middle, and an H-tree splits it to a tap in each slice
+column. Each tap drives two LVT buffers, one for the column's two slice
+clock pins and one for a register group of the top, whose tree the tree
+builder makes below it, balanced against the slices' own clock paths. The
+trunk and H-tree nets are routed on M6 and M7 at 0.16 um with 0.072 um
+spacing. The kit's width table allows 0.032, 0.16, 0.288 um and wider,
+so a double-width rule is cut back to the minimum by the router.
+
+The longest path, about 350 um of wide trunk with its buffers, takes about
+200 ps at SS. The slice's tree, built for M5's resistance with the store's
+clock pins on the register tree, adds at most 250 ps, which keeps the
+insertion delay at every flop and macro clock pin within the 600 ps limit.
+
 Clocks, resets and modes
 ------------------------
 

@@ -14,5 +14,5 @@ signoff-slice:
 	$(SIGNOFF) run signoff/slice.toml -j $(SIGNOFF_JOBS)
 
 signoff-engine: signoff-slice
-	$(MAKE) --no-print-directory -j 1 engine-final engine-scan
+	$(MAKE) --no-print-directory -j 1 engine-final engine-scan engine-bumps
 	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS)

@@ -16,40 +16,57 @@ read_def $::env(BUMP_DEF)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 # bump model
-# Each rail's bumps stand on a 40 um grid, with VSS 20 um from VDD in x and y. A 16 um pad
-# lands on the M9 strap of its own net, which takes feed points along the pad's length.
+# Each rail's bumps stand on a 40 um grid, VDD from (30, 30) um and VSS from
+# (10, 10) um. A 16 um pad feeds every M9 strap of its own net that lies
+# wholly under it, at points 4 um apart along the strap.
 set bump_pitch 40.0
 set pad_size 16.0
 set point_step 4.0
-set row_start {VDD 10.0 VSS 30.0}
+set bump_origin {VDD {30.0 30.0} VSS {10.0 10.0}}
+
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / $dbu}]
+set die_height [expr {[$die yMax] / $dbu}]
+set half [expr {$pad_size / 2}]
 
 set output [open $::env(BUMP_OUTPUT) w]
 puts $output "# written by scripts/bump_sources.tcl from the engine's layout"
 puts $output "\[power\]"
 foreach name {VDD VSS} {
     set net [$block findNet $name]
-    set points {}
+    set straps {}
     foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {
-            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} {
-                continue
-            }
-            set x [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
-            set ylo [expr {[$wire yMin] / $dbu}]
-            set yhi [expr {[$wire yMax] / $dbu}]
-            for {set y [dict get $row_start $name]} {$y < $yhi} {set y [expr {$y + $bump_pitch}]} {
-                for {set offset [expr {-$pad_size / 2}]} {$offset <= $pad_size / 2} {set offset [expr {$offset + $point_step}]} {
-                    set point [expr {$y + $offset}]
-                    if {$point >= $ylo && $point <= $yhi} {
-                        lappend points [format {["M9", %.3f, %.3f]} $x $point]
-                    }
-                }
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
+                lappend straps [list [expr {[$wire xMin] / $dbu}] [expr {[$wire yMin] / $dbu}] \
+                    [expr {[$wire xMax] / $dbu}] [expr {[$wire yMax] / $dbu}]]
             }
         }
     }
-    if {![llength $points]} {
-        error "$name has no M9 strap"
+    lassign [dict get $bump_origin $name] x0 y0
+    set points {}
+    set pads 0
+    for {set x $x0} {$x + $half <= $die_width} {set x [expr {$x + $bump_pitch}]} {
+        for {set y $y0} {$y + $half <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+            set fed 0
+            foreach strap $straps {
+                lassign $strap xlo ylo xhi yhi
+                if {$xlo < $x - $half || $xhi > $x + $half || $ylo > $y - $half || $yhi < $y + $half} {
+                    continue
+                }
+                set middle [expr {($xlo + $xhi) / 2}]
+                for {set point [expr {$y - $half}]} {$point <= $y + $half} {set point [expr {$point + $point_step}]} {
+                    lappend points [format {["M9", %.3f, %.3f]} $middle $point]
+                }
+                incr fed
+            }
+            if {!$fed} {
+                error "$name bump at $x $y has no M9 strap of its net under it"
+            }
+            incr pads
+        }
     }
+    puts "$name: $pads bumps, [llength $points] feed points"
     puts $output "sources.$name = \[\n    [join [lsort -dictionary $points] ",\n    "],\n\]"
 }
 close $output

@@ -1,506 +1,1006 @@
 # written by scripts/bump_sources.tcl from the engine's layout
 [power]
 sources.VDD = [
-    ["M9", 30.000, 2.000],
-    ["M9", 30.000, 6.000],
-    ["M9", 30.000, 10.000],
-    ["M9", 30.000, 14.000],
-    ["M9", 30.000, 18.000],
-    ["M9", 30.000, 42.000],
-    ["M9", 30.000, 46.000],
-    ["M9", 30.000, 50.000],
-    ["M9", 30.000, 54.000],
-    ["M9", 30.000, 58.000],
-    ["M9", 30.000, 82.000],
-    ["M9", 30.000, 86.000],
-    ["M9", 30.000, 90.000],
-    ["M9", 30.000, 94.000],
-    ["M9", 30.000, 98.000],
-    ["M9", 30.000, 122.000],
-    ["M9", 30.000, 126.000],
-    ["M9", 30.000, 130.000],
-    ["M9", 30.000, 134.000],
-    ["M9", 30.000, 138.000],
-    ["M9", 30.000, 162.000],
-    ["M9", 30.000, 166.000],
-    ["M9", 30.000, 170.000],
-    ["M9", 30.000, 174.000],
-    ["M9", 30.000, 178.000],
-    ["M9", 70.000, 2.000],
-    ["M9", 70.000, 6.000],
-    ["M9", 70.000, 10.000],
-    ["M9", 70.000, 14.000],
-    ["M9", 70.000, 18.000],
-    ["M9", 70.000, 42.000],
-    ["M9", 70.000, 46.000],
-    ["M9", 70.000, 50.000],
-    ["M9", 70.000, 54.000],
-    ["M9", 70.000, 58.000],
-    ["M9", 70.000, 82.000],
-    ["M9", 70.000, 86.000],
-    ["M9", 70.000, 90.000],
-    ["M9", 70.000, 94.000],
-    ["M9", 70.000, 98.000],
-    ["M9", 70.000, 122.000],
-    ["M9", 70.000, 126.000],
-    ["M9", 70.000, 130.000],
-    ["M9", 70.000, 134.000],
-    ["M9", 70.000, 138.000],
-    ["M9", 70.000, 162.000],
-    ["M9", 70.000, 166.000],
-    ["M9", 70.000, 170.000],
-    ["M9", 70.000, 174.000],
-    ["M9", 70.000, 178.000],
-    ["M9", 110.000, 2.000],
-    ["M9", 110.000, 6.000],
-    ["M9", 110.000, 10.000],
-    ["M9", 110.000, 14.000],
-    ["M9", 110.000, 18.000],
-    ["M9", 110.000, 42.000],
-    ["M9", 110.000, 46.000],
-    ["M9", 110.000, 50.000],
-    ["M9", 110.000, 54.000],
-    ["M9", 110.000, 58.000],
-    ["M9", 110.000, 82.000],
-    ["M9", 110.000, 86.000],
-    ["M9", 110.000, 90.000],
-    ["M9", 110.000, 94.000],
-    ["M9", 110.000, 98.000],
-    ["M9", 110.000, 122.000],
-    ["M9", 110.000, 126.000],
-    ["M9", 110.000, 130.000],
-    ["M9", 110.000, 134.000],
-    ["M9", 110.000, 138.000],
-    ["M9", 110.000, 162.000],
-    ["M9", 110.000, 166.000],
-    ["M9", 110.000, 170.000],
-    ["M9", 110.000, 174.000],
-    ["M9", 110.000, 178.000],
-    ["M9", 150.000, 2.000],
-    ["M9", 150.000, 6.000],
-    ["M9", 150.000, 10.000],
-    ["M9", 150.000, 14.000],
-    ["M9", 150.000, 18.000],
-    ["M9", 150.000, 42.000],
-    ["M9", 150.000, 46.000],
-    ["M9", 150.000, 50.000],
-    ["M9", 150.000, 54.000],
-    ["M9", 150.000, 58.000],
-    ["M9", 150.000, 82.000],
-    ["M9", 150.000, 86.000],
-    ["M9", 150.000, 90.000],
-    ["M9", 150.000, 94.000],
-    ["M9", 150.000, 98.000],
-    ["M9", 150.000, 122.000],
-    ["M9", 150.000, 126.000],
-    ["M9", 150.000, 130.000],
-    ["M9", 150.000, 134.000],
-    ["M9", 150.000, 138.000],
-    ["M9", 150.000, 162.000],
-    ["M9", 150.000, 166.000],
-    ["M9", 150.000, 170.000],
-    ["M9", 150.000, 174.000],
-    ["M9", 150.000, 178.000],
-    ["M9", 190.000, 2.000],
-    ["M9", 190.000, 6.000],
-    ["M9", 190.000, 10.000],
-    ["M9", 190.000, 14.000],
-    ["M9", 190.000, 18.000],
-    ["M9", 190.000, 42.000],
-    ["M9", 190.000, 46.000],
-    ["M9", 190.000, 50.000],
-    ["M9", 190.000, 54.000],
-    ["M9", 190.000, 58.000],
-    ["M9", 190.000, 82.000],
-    ["M9", 190.000, 86.000],
-    ["M9", 190.000, 90.000],
-    ["M9", 190.000, 94.000],
-    ["M9", 190.000, 98.000],
-    ["M9", 190.000, 122.000],
-    ["M9", 190.000, 126.000],
-    ["M9", 190.000, 130.000],
-    ["M9", 190.000, 134.000],
-    ["M9", 190.000, 138.000],
-    ["M9", 190.000, 162.000],
-    ["M9", 190.000, 166.000],
-    ["M9", 190.000, 170.000],
-    ["M9", 190.000, 174.000],
-    ["M9", 190.000, 178.000],
-    ["M9", 230.000, 2.000],
-    ["M9", 230.000, 6.000],
-    ["M9", 230.000, 10.000],
-    ["M9", 230.000, 14.000],
-    ["M9", 230.000, 18.000],
-    ["M9", 230.000, 42.000],
-    ["M9", 230.000, 46.000],
-    ["M9", 230.000, 50.000],
-    ["M9", 230.000, 54.000],
-    ["M9", 230.000, 58.000],
-    ["M9", 230.000, 82.000],
-    ["M9", 230.000, 86.000],
-    ["M9", 230.000, 90.000],
-    ["M9", 230.000, 94.000],
-    ["M9", 230.000, 98.000],
-    ["M9", 230.000, 122.000],
-    ["M9", 230.000, 126.000],
-    ["M9", 230.000, 130.000],
-    ["M9", 230.000, 134.000],
-    ["M9", 230.000, 138.000],
-    ["M9", 230.000, 162.000],
-    ["M9", 230.000, 166.000],
-    ["M9", 230.000, 170.000],
-    ["M9", 230.000, 174.000],
-    ["M9", 230.000, 178.000],
-    ["M9", 270.000, 2.000],
-    ["M9", 270.000, 6.000],
-    ["M9", 270.000, 10.000],
-    ["M9", 270.000, 14.000],
-    ["M9", 270.000, 18.000],
-    ["M9", 270.000, 42.000],
-    ["M9", 270.000, 46.000],
-    ["M9", 270.000, 50.000],
-    ["M9", 270.000, 54.000],
-    ["M9", 270.000, 58.000],
-    ["M9", 270.000, 82.000],
-    ["M9", 270.000, 86.000],
-    ["M9", 270.000, 90.000],
-    ["M9", 270.000, 94.000],
-    ["M9", 270.000, 98.000],
-    ["M9", 270.000, 122.000],
-    ["M9", 270.000, 126.000],
-    ["M9", 270.000, 130.000],
-    ["M9", 270.000, 134.000],
-    ["M9", 270.000, 138.000],
-    ["M9", 270.000, 162.000],
-    ["M9", 270.000, 166.000],
-    ["M9", 270.000, 170.000],
-    ["M9", 270.000, 174.000],
-    ["M9", 270.000, 178.000],
-    ["M9", 310.000, 2.000],
-    ["M9", 310.000, 6.000],
-    ["M9", 310.000, 10.000],
-    ["M9", 310.000, 14.000],
-    ["M9", 310.000, 18.000],
-    ["M9", 310.000, 42.000],
-    ["M9", 310.000, 46.000],
-    ["M9", 310.000, 50.000],
-    ["M9", 310.000, 54.000],
-    ["M9", 310.000, 58.000],
-    ["M9", 310.000, 82.000],
-    ["M9", 310.000, 86.000],
-    ["M9", 310.000, 90.000],
-    ["M9", 310.000, 94.000],
-    ["M9", 310.000, 98.000],
-    ["M9", 310.000, 122.000],
-    ["M9", 310.000, 126.000],
-    ["M9", 310.000, 130.000],
-    ["M9", 310.000, 134.000],
-    ["M9", 310.000, 138.000],
-    ["M9", 310.000, 162.000],
-    ["M9", 310.000, 166.000],
-    ["M9", 310.000, 170.000],
-    ["M9", 310.000, 174.000],
-    ["M9", 310.000, 178.000],
-    ["M9", 350.000, 2.000],
-    ["M9", 350.000, 6.000],
-    ["M9", 350.000, 10.000],
-    ["M9", 350.000, 14.000],
-    ["M9", 350.000, 18.000],
-    ["M9", 350.000, 42.000],
-    ["M9", 350.000, 46.000],
-    ["M9", 350.000, 50.000],
-    ["M9", 350.000, 54.000],
-    ["M9", 350.000, 58.000],
-    ["M9", 350.000, 82.000],
-    ["M9", 350.000, 86.000],
-    ["M9", 350.000, 90.000],
-    ["M9", 350.000, 94.000],
-    ["M9", 350.000, 98.000],
-    ["M9", 350.000, 122.000],
-    ["M9", 350.000, 126.000],
-    ["M9", 350.000, 130.000],
-    ["M9", 350.000, 134.000],
-    ["M9", 350.000, 138.000],
-    ["M9", 350.000, 162.000],
-    ["M9", 350.000, 166.000],
-    ["M9", 350.000, 170.000],
-    ["M9", 350.000, 174.000],
-    ["M9", 350.000, 178.000],
-    ["M9", 390.000, 2.000],
-    ["M9", 390.000, 6.000],
-    ["M9", 390.000, 10.000],
-    ["M9", 390.000, 14.000],
-    ["M9", 390.000, 18.000],
-    ["M9", 390.000, 42.000],
-    ["M9", 390.000, 46.000],
-    ["M9", 390.000, 50.000],
-    ["M9", 390.000, 54.000],
-    ["M9", 390.000, 58.000],
-    ["M9", 390.000, 82.000],
-    ["M9", 390.000, 86.000],
-    ["M9", 390.000, 90.000],
-    ["M9", 390.000, 94.000],
-    ["M9", 390.000, 98.000],
-    ["M9", 390.000, 122.000],
-    ["M9", 390.000, 126.000],
-    ["M9", 390.000, 130.000],
-    ["M9", 390.000, 134.000],
-    ["M9", 390.000, 138.000],
-    ["M9", 390.000, 162.000],
-    ["M9", 390.000, 166.000],
-    ["M9", 390.000, 170.000],
-    ["M9", 390.000, 174.000],
-    ["M9", 390.000, 178.000],
+    ["M9", 26.000, 22.000],
+    ["M9", 26.000, 26.000],
+    ["M9", 26.000, 30.000],
+    ["M9", 26.000, 34.000],
+    ["M9", 26.000, 38.000],
+    ["M9", 26.000, 62.000],
+    ["M9", 26.000, 66.000],
+    ["M9", 26.000, 70.000],
+    ["M9", 26.000, 74.000],
+    ["M9", 26.000, 78.000],
+    ["M9", 26.000, 102.000],
+    ["M9", 26.000, 106.000],
+    ["M9", 26.000, 110.000],
+    ["M9", 26.000, 114.000],
+    ["M9", 26.000, 118.000],
+    ["M9", 26.000, 142.000],
+    ["M9", 26.000, 146.000],
+    ["M9", 26.000, 150.000],
+    ["M9", 26.000, 154.000],
+    ["M9", 26.000, 158.000],
+    ["M9", 26.000, 182.000],
+    ["M9", 26.000, 186.000],
+    ["M9", 26.000, 190.000],
+    ["M9", 26.000, 194.000],
+    ["M9", 26.000, 198.000],
+    ["M9", 34.000, 22.000],
+    ["M9", 34.000, 26.000],
+    ["M9", 34.000, 30.000],
+    ["M9", 34.000, 34.000],
+    ["M9", 34.000, 38.000],
+    ["M9", 34.000, 62.000],
+    ["M9", 34.000, 66.000],
+    ["M9", 34.000, 70.000],
+    ["M9", 34.000, 74.000],
+    ["M9", 34.000, 78.000],
+    ["M9", 34.000, 102.000],
+    ["M9", 34.000, 106.000],
+    ["M9", 34.000, 110.000],
+    ["M9", 34.000, 114.000],
+    ["M9", 34.000, 118.000],
+    ["M9", 34.000, 142.000],
+    ["M9", 34.000, 146.000],
+    ["M9", 34.000, 150.000],
+    ["M9", 34.000, 154.000],
+    ["M9", 34.000, 158.000],
+    ["M9", 34.000, 182.000],
+    ["M9", 34.000, 186.000],
+    ["M9", 34.000, 190.000],
+    ["M9", 34.000, 194.000],
+    ["M9", 34.000, 198.000],
+    ["M9", 66.000, 22.000],
+    ["M9", 66.000, 26.000],
+    ["M9", 66.000, 30.000],
+    ["M9", 66.000, 34.000],
+    ["M9", 66.000, 38.000],
+    ["M9", 66.000, 62.000],
+    ["M9", 66.000, 66.000],
+    ["M9", 66.000, 70.000],
+    ["M9", 66.000, 74.000],
+    ["M9", 66.000, 78.000],
+    ["M9", 66.000, 102.000],
+    ["M9", 66.000, 106.000],
+    ["M9", 66.000, 110.000],
+    ["M9", 66.000, 114.000],
+    ["M9", 66.000, 118.000],
+    ["M9", 66.000, 142.000],
+    ["M9", 66.000, 146.000],
+    ["M9", 66.000, 150.000],
+    ["M9", 66.000, 154.000],
+    ["M9", 66.000, 158.000],
+    ["M9", 66.000, 182.000],
+    ["M9", 66.000, 186.000],
+    ["M9", 66.000, 190.000],
+    ["M9", 66.000, 194.000],
+    ["M9", 66.000, 198.000],
+    ["M9", 74.000, 22.000],
+    ["M9", 74.000, 26.000],
+    ["M9", 74.000, 30.000],
+    ["M9", 74.000, 34.000],
+    ["M9", 74.000, 38.000],
+    ["M9", 74.000, 62.000],
+    ["M9", 74.000, 66.000],
+    ["M9", 74.000, 70.000],
+    ["M9", 74.000, 74.000],
+    ["M9", 74.000, 78.000],
+    ["M9", 74.000, 102.000],
+    ["M9", 74.000, 106.000],
+    ["M9", 74.000, 110.000],
+    ["M9", 74.000, 114.000],
+    ["M9", 74.000, 118.000],
+    ["M9", 74.000, 142.000],
+    ["M9", 74.000, 146.000],
+    ["M9", 74.000, 150.000],
+    ["M9", 74.000, 154.000],
+    ["M9", 74.000, 158.000],
+    ["M9", 74.000, 182.000],
+    ["M9", 74.000, 186.000],
+    ["M9", 74.000, 190.000],
+    ["M9", 74.000, 194.000],
+    ["M9", 74.000, 198.000],
+    ["M9", 106.000, 22.000],
+    ["M9", 106.000, 26.000],
+    ["M9", 106.000, 30.000],
+    ["M9", 106.000, 34.000],
+    ["M9", 106.000, 38.000],
+    ["M9", 106.000, 62.000],
+    ["M9", 106.000, 66.000],
+    ["M9", 106.000, 70.000],
+    ["M9", 106.000, 74.000],
+    ["M9", 106.000, 78.000],
+    ["M9", 106.000, 102.000],
+    ["M9", 106.000, 106.000],
+    ["M9", 106.000, 110.000],
+    ["M9", 106.000, 114.000],
+    ["M9", 106.000, 118.000],
+    ["M9", 106.000, 142.000],
+    ["M9", 106.000, 146.000],
+    ["M9", 106.000, 150.000],
+    ["M9", 106.000, 154.000],
+    ["M9", 106.000, 158.000],
+    ["M9", 106.000, 182.000],
+    ["M9", 106.000, 186.000],
+    ["M9", 106.000, 190.000],
+    ["M9", 106.000, 194.000],
+    ["M9", 106.000, 198.000],
+    ["M9", 114.000, 22.000],
+    ["M9", 114.000, 26.000],
+    ["M9", 114.000, 30.000],
+    ["M9", 114.000, 34.000],
+    ["M9", 114.000, 38.000],
+    ["M9", 114.000, 62.000],
+    ["M9", 114.000, 66.000],
+    ["M9", 114.000, 70.000],
+    ["M9", 114.000, 74.000],
+    ["M9", 114.000, 78.000],
+    ["M9", 114.000, 102.000],
+    ["M9", 114.000, 106.000],
+    ["M9", 114.000, 110.000],
+    ["M9", 114.000, 114.000],
+    ["M9", 114.000, 118.000],
+    ["M9", 114.000, 142.000],
+    ["M9", 114.000, 146.000],
+    ["M9", 114.000, 150.000],
+    ["M9", 114.000, 154.000],
+    ["M9", 114.000, 158.000],
+    ["M9", 114.000, 182.000],
+    ["M9", 114.000, 186.000],
+    ["M9", 114.000, 190.000],
+    ["M9", 114.000, 194.000],
+    ["M9", 114.000, 198.000],
+    ["M9", 146.000, 22.000],
+    ["M9", 146.000, 26.000],
+    ["M9", 146.000, 30.000],
+    ["M9", 146.000, 34.000],
+    ["M9", 146.000, 38.000],
+    ["M9", 146.000, 62.000],
+    ["M9", 146.000, 66.000],
+    ["M9", 146.000, 70.000],
+    ["M9", 146.000, 74.000],
+    ["M9", 146.000, 78.000],
+    ["M9", 146.000, 102.000],
+    ["M9", 146.000, 106.000],
+    ["M9", 146.000, 110.000],
+    ["M9", 146.000, 114.000],
+    ["M9", 146.000, 118.000],
+    ["M9", 146.000, 142.000],
+    ["M9", 146.000, 146.000],
+    ["M9", 146.000, 150.000],
+    ["M9", 146.000, 154.000],
+    ["M9", 146.000, 158.000],
+    ["M9", 146.000, 182.000],
+    ["M9", 146.000, 186.000],
+    ["M9", 146.000, 190.000],
+    ["M9", 146.000, 194.000],
+    ["M9", 146.000, 198.000],
+    ["M9", 154.000, 22.000],
+    ["M9", 154.000, 26.000],
+    ["M9", 154.000, 30.000],
+    ["M9", 154.000, 34.000],
+    ["M9", 154.000, 38.000],
+    ["M9", 154.000, 62.000],
+    ["M9", 154.000, 66.000],
+    ["M9", 154.000, 70.000],
+    ["M9", 154.000, 74.000],
+    ["M9", 154.000, 78.000],
+    ["M9", 154.000, 102.000],
+    ["M9", 154.000, 106.000],
+    ["M9", 154.000, 110.000],
+    ["M9", 154.000, 114.000],
+    ["M9", 154.000, 118.000],
+    ["M9", 154.000, 142.000],
+    ["M9", 154.000, 146.000],
+    ["M9", 154.000, 150.000],
+    ["M9", 154.000, 154.000],
+    ["M9", 154.000, 158.000],
+    ["M9", 154.000, 182.000],
+    ["M9", 154.000, 186.000],
+    ["M9", 154.000, 190.000],
+    ["M9", 154.000, 194.000],
+    ["M9", 154.000, 198.000],
+    ["M9", 186.000, 22.000],
+    ["M9", 186.000, 26.000],
+    ["M9", 186.000, 30.000],
+    ["M9", 186.000, 34.000],
+    ["M9", 186.000, 38.000],
+    ["M9", 186.000, 62.000],
+    ["M9", 186.000, 66.000],
+    ["M9", 186.000, 70.000],
+    ["M9", 186.000, 74.000],
+    ["M9", 186.000, 78.000],
+    ["M9", 186.000, 102.000],
+    ["M9", 186.000, 106.000],
+    ["M9", 186.000, 110.000],
+    ["M9", 186.000, 114.000],
+    ["M9", 186.000, 118.000],
+    ["M9", 186.000, 142.000],
+    ["M9", 186.000, 146.000],
+    ["M9", 186.000, 150.000],
+    ["M9", 186.000, 154.000],
+    ["M9", 186.000, 158.000],
+    ["M9", 186.000, 182.000],
+    ["M9", 186.000, 186.000],
+    ["M9", 186.000, 190.000],
+    ["M9", 186.000, 194.000],
+    ["M9", 186.000, 198.000],
+    ["M9", 194.000, 22.000],
+    ["M9", 194.000, 26.000],
+    ["M9", 194.000, 30.000],
+    ["M9", 194.000, 34.000],
+    ["M9", 194.000, 38.000],
+    ["M9", 194.000, 62.000],
+    ["M9", 194.000, 66.000],
+    ["M9", 194.000, 70.000],
+    ["M9", 194.000, 74.000],
+    ["M9", 194.000, 78.000],
+    ["M9", 194.000, 102.000],
+    ["M9", 194.000, 106.000],
+    ["M9", 194.000, 110.000],
+    ["M9", 194.000, 114.000],
+    ["M9", 194.000, 118.000],
+    ["M9", 194.000, 142.000],
+    ["M9", 194.000, 146.000],
+    ["M9", 194.000, 150.000],
+    ["M9", 194.000, 154.000],
+    ["M9", 194.000, 158.000],
+    ["M9", 194.000, 182.000],
+    ["M9", 194.000, 186.000],
+    ["M9", 194.000, 190.000],
+    ["M9", 194.000, 194.000],
+    ["M9", 194.000, 198.000],
+    ["M9", 226.000, 22.000],
+    ["M9", 226.000, 26.000],
+    ["M9", 226.000, 30.000],
+    ["M9", 226.000, 34.000],
+    ["M9", 226.000, 38.000],
+    ["M9", 226.000, 62.000],
+    ["M9", 226.000, 66.000],
+    ["M9", 226.000, 70.000],
+    ["M9", 226.000, 74.000],
+    ["M9", 226.000, 78.000],
+    ["M9", 226.000, 102.000],
+    ["M9", 226.000, 106.000],
+    ["M9", 226.000, 110.000],
+    ["M9", 226.000, 114.000],
+    ["M9", 226.000, 118.000],
+    ["M9", 226.000, 142.000],
+    ["M9", 226.000, 146.000],
+    ["M9", 226.000, 150.000],
+    ["M9", 226.000, 154.000],
+    ["M9", 226.000, 158.000],
+    ["M9", 226.000, 182.000],
+    ["M9", 226.000, 186.000],
+    ["M9", 226.000, 190.000],
+    ["M9", 226.000, 194.000],
+    ["M9", 226.000, 198.000],
+    ["M9", 234.000, 22.000],
+    ["M9", 234.000, 26.000],
+    ["M9", 234.000, 30.000],
+    ["M9", 234.000, 34.000],
+    ["M9", 234.000, 38.000],
+    ["M9", 234.000, 62.000],
+    ["M9", 234.000, 66.000],
+    ["M9", 234.000, 70.000],
+    ["M9", 234.000, 74.000],
+    ["M9", 234.000, 78.000],
+    ["M9", 234.000, 102.000],
+    ["M9", 234.000, 106.000],
+    ["M9", 234.000, 110.000],
+    ["M9", 234.000, 114.000],
+    ["M9", 234.000, 118.000],
+    ["M9", 234.000, 142.000],
+    ["M9", 234.000, 146.000],
+    ["M9", 234.000, 150.000],
+    ["M9", 234.000, 154.000],
+    ["M9", 234.000, 158.000],
+    ["M9", 234.000, 182.000],
+    ["M9", 234.000, 186.000],
+    ["M9", 234.000, 190.000],
+    ["M9", 234.000, 194.000],
+    ["M9", 234.000, 198.000],
+    ["M9", 266.000, 22.000],
+    ["M9", 266.000, 26.000],
+    ["M9", 266.000, 30.000],
+    ["M9", 266.000, 34.000],
+    ["M9", 266.000, 38.000],
+    ["M9", 266.000, 62.000],
+    ["M9", 266.000, 66.000],
+    ["M9", 266.000, 70.000],
+    ["M9", 266.000, 74.000],
+    ["M9", 266.000, 78.000],
+    ["M9", 266.000, 102.000],
+    ["M9", 266.000, 106.000],
+    ["M9", 266.000, 110.000],
+    ["M9", 266.000, 114.000],
+    ["M9", 266.000, 118.000],
+    ["M9", 266.000, 142.000],
+    ["M9", 266.000, 146.000],
+    ["M9", 266.000, 150.000],
+    ["M9", 266.000, 154.000],
+    ["M9", 266.000, 158.000],
+    ["M9", 266.000, 182.000],
+    ["M9", 266.000, 186.000],
+    ["M9", 266.000, 190.000],
+    ["M9", 266.000, 194.000],
+    ["M9", 266.000, 198.000],
+    ["M9", 274.000, 22.000],
+    ["M9", 274.000, 26.000],
+    ["M9", 274.000, 30.000],
+    ["M9", 274.000, 34.000],
+    ["M9", 274.000, 38.000],
+    ["M9", 274.000, 62.000],
+    ["M9", 274.000, 66.000],
+    ["M9", 274.000, 70.000],
+    ["M9", 274.000, 74.000],
+    ["M9", 274.000, 78.000],
+    ["M9", 274.000, 102.000],
+    ["M9", 274.000, 106.000],
+    ["M9", 274.000, 110.000],
+    ["M9", 274.000, 114.000],
+    ["M9", 274.000, 118.000],
+    ["M9", 274.000, 142.000],
+    ["M9", 274.000, 146.000],
+    ["M9", 274.000, 150.000],
+    ["M9", 274.000, 154.000],
+    ["M9", 274.000, 158.000],
+    ["M9", 274.000, 182.000],
+    ["M9", 274.000, 186.000],
+    ["M9", 274.000, 190.000],
+    ["M9", 274.000, 194.000],
+    ["M9", 274.000, 198.000],
+    ["M9", 306.000, 22.000],
+    ["M9", 306.000, 26.000],
+    ["M9", 306.000, 30.000],
+    ["M9", 306.000, 34.000],
+    ["M9", 306.000, 38.000],
+    ["M9", 306.000, 62.000],
+    ["M9", 306.000, 66.000],
+    ["M9", 306.000, 70.000],
+    ["M9", 306.000, 74.000],
+    ["M9", 306.000, 78.000],
+    ["M9", 306.000, 102.000],
+    ["M9", 306.000, 106.000],
+    ["M9", 306.000, 110.000],
+    ["M9", 306.000, 114.000],
+    ["M9", 306.000, 118.000],
+    ["M9", 306.000, 142.000],
+    ["M9", 306.000, 146.000],
+    ["M9", 306.000, 150.000],
+    ["M9", 306.000, 154.000],
+    ["M9", 306.000, 158.000],
+    ["M9", 306.000, 182.000],
+    ["M9", 306.000, 186.000],
+    ["M9", 306.000, 190.000],
+    ["M9", 306.000, 194.000],
+    ["M9", 306.000, 198.000],
+    ["M9", 314.000, 22.000],
+    ["M9", 314.000, 26.000],
+    ["M9", 314.000, 30.000],
+    ["M9", 314.000, 34.000],
+    ["M9", 314.000, 38.000],
+    ["M9", 314.000, 62.000],
+    ["M9", 314.000, 66.000],
+    ["M9", 314.000, 70.000],
+    ["M9", 314.000, 74.000],
+    ["M9", 314.000, 78.000],
+    ["M9", 314.000, 102.000],
+    ["M9", 314.000, 106.000],
+    ["M9", 314.000, 110.000],
+    ["M9", 314.000, 114.000],
+    ["M9", 314.000, 118.000],
+    ["M9", 314.000, 142.000],
+    ["M9", 314.000, 146.000],
+    ["M9", 314.000, 150.000],
+    ["M9", 314.000, 154.000],
+    ["M9", 314.000, 158.000],
+    ["M9", 314.000, 182.000],
+    ["M9", 314.000, 186.000],
+    ["M9", 314.000, 190.000],
+    ["M9", 314.000, 194.000],
+    ["M9", 314.000, 198.000],
+    ["M9", 346.000, 22.000],
+    ["M9", 346.000, 26.000],
+    ["M9", 346.000, 30.000],
+    ["M9", 346.000, 34.000],
+    ["M9", 346.000, 38.000],
+    ["M9", 346.000, 62.000],
+    ["M9", 346.000, 66.000],
+    ["M9", 346.000, 70.000],
+    ["M9", 346.000, 74.000],
+    ["M9", 346.000, 78.000],
+    ["M9", 346.000, 102.000],
+    ["M9", 346.000, 106.000],
+    ["M9", 346.000, 110.000],
+    ["M9", 346.000, 114.000],
+    ["M9", 346.000, 118.000],
+    ["M9", 346.000, 142.000],
+    ["M9", 346.000, 146.000],
+    ["M9", 346.000, 150.000],
+    ["M9", 346.000, 154.000],
+    ["M9", 346.000, 158.000],
+    ["M9", 346.000, 182.000],
+    ["M9", 346.000, 186.000],
+    ["M9", 346.000, 190.000],
+    ["M9", 346.000, 194.000],
+    ["M9", 346.000, 198.000],
+    ["M9", 354.000, 22.000],
+    ["M9", 354.000, 26.000],
+    ["M9", 354.000, 30.000],
+    ["M9", 354.000, 34.000],
+    ["M9", 354.000, 38.000],
+    ["M9", 354.000, 62.000],
+    ["M9", 354.000, 66.000],
+    ["M9", 354.000, 70.000],
+    ["M9", 354.000, 74.000],
+    ["M9", 354.000, 78.000],
+    ["M9", 354.000, 102.000],
+    ["M9", 354.000, 106.000],
+    ["M9", 354.000, 110.000],
+    ["M9", 354.000, 114.000],
+    ["M9", 354.000, 118.000],
+    ["M9", 354.000, 142.000],
+    ["M9", 354.000, 146.000],
+    ["M9", 354.000, 150.000],
+    ["M9", 354.000, 154.000],
+    ["M9", 354.000, 158.000],
+    ["M9", 354.000, 182.000],
+    ["M9", 354.000, 186.000],
+    ["M9", 354.000, 190.000],
+    ["M9", 354.000, 194.000],
+    ["M9", 354.000, 198.000],
+    ["M9", 386.000, 22.000],
+    ["M9", 386.000, 26.000],
+    ["M9", 386.000, 30.000],
+    ["M9", 386.000, 34.000],
+    ["M9", 386.000, 38.000],
+    ["M9", 386.000, 62.000],
+    ["M9", 386.000, 66.000],
+    ["M9", 386.000, 70.000],
+    ["M9", 386.000, 74.000],
+    ["M9", 386.000, 78.000],
+    ["M9", 386.000, 102.000],
+    ["M9", 386.000, 106.000],
+    ["M9", 386.000, 110.000],
+    ["M9", 386.000, 114.000],
+    ["M9", 386.000, 118.000],
+    ["M9", 386.000, 142.000],
+    ["M9", 386.000, 146.000],
+    ["M9", 386.000, 150.000],
+    ["M9", 386.000, 154.000],
+    ["M9", 386.000, 158.000],
+    ["M9", 386.000, 182.000],
+    ["M9", 386.000, 186.000],
+    ["M9", 386.000, 190.000],
+    ["M9", 386.000, 194.000],
+    ["M9", 386.000, 198.000],
+    ["M9", 394.000, 22.000],
+    ["M9", 394.000, 26.000],
+    ["M9", 394.000, 30.000],
+    ["M9", 394.000, 34.000],
+    ["M9", 394.000, 38.000],
+    ["M9", 394.000, 62.000],
+    ["M9", 394.000, 66.000],
+    ["M9", 394.000, 70.000],
+    ["M9", 394.000, 74.000],
+    ["M9", 394.000, 78.000],
+    ["M9", 394.000, 102.000],
+    ["M9", 394.000, 106.000],
+    ["M9", 394.000, 110.000],
+    ["M9", 394.000, 114.000],
+    ["M9", 394.000, 118.000],
+    ["M9", 394.000, 142.000],
+    ["M9", 394.000, 146.000],
+    ["M9", 394.000, 150.000],
+    ["M9", 394.000, 154.000],
+    ["M9", 394.000, 158.000],
+    ["M9", 394.000, 182.000],
+    ["M9", 394.000, 186.000],
+    ["M9", 394.000, 190.000],
+    ["M9", 394.000, 194.000],
+    ["M9", 394.000, 198.000],
 ]
 sources.VSS = [
-    ["M9", 10.000, 22.000],
-    ["M9", 10.000, 26.000],
-    ["M9", 10.000, 30.000],
-    ["M9", 10.000, 34.000],
-    ["M9", 10.000, 38.000],
-    ["M9", 10.000, 62.000],
-    ["M9", 10.000, 66.000],
-    ["M9", 10.000, 70.000],
-    ["M9", 10.000, 74.000],
-    ["M9", 10.000, 78.000],
-    ["M9", 10.000, 102.000],
-    ["M9", 10.000, 106.000],
-    ["M9", 10.000, 110.000],
-    ["M9", 10.000, 114.000],
-    ["M9", 10.000, 118.000],
-    ["M9", 10.000, 142.000],
-    ["M9", 10.000, 146.000],
-    ["M9", 10.000, 150.000],
-    ["M9", 10.000, 154.000],
-    ["M9", 10.000, 158.000],
-    ["M9", 10.000, 182.000],
-    ["M9", 10.000, 186.000],
-    ["M9", 10.000, 190.000],
-    ["M9", 10.000, 194.000],
-    ["M9", 10.000, 198.000],
-    ["M9", 50.000, 22.000],
-    ["M9", 50.000, 26.000],
-    ["M9", 50.000, 30.000],
-    ["M9", 50.000, 34.000],
-    ["M9", 50.000, 38.000],
-    ["M9", 50.000, 62.000],
-    ["M9", 50.000, 66.000],
-    ["M9", 50.000, 70.000],
-    ["M9", 50.000, 74.000],
-    ["M9", 50.000, 78.000],
-    ["M9", 50.000, 102.000],
-    ["M9", 50.000, 106.000],
-    ["M9", 50.000, 110.000],
-    ["M9", 50.000, 114.000],
-    ["M9", 50.000, 118.000],
-    ["M9", 50.000, 142.000],
-    ["M9", 50.000, 146.000],
-    ["M9", 50.000, 150.000],
-    ["M9", 50.000, 154.000],
-    ["M9", 50.000, 158.000],
-    ["M9", 50.000, 182.000],
-    ["M9", 50.000, 186.000],
-    ["M9", 50.000, 190.000],
-    ["M9", 50.000, 194.000],
-    ["M9", 50.000, 198.000],
-    ["M9", 90.000, 22.000],
-    ["M9", 90.000, 26.000],
-    ["M9", 90.000, 30.000],
-    ["M9", 90.000, 34.000],
-    ["M9", 90.000, 38.000],
-    ["M9", 90.000, 62.000],
-    ["M9", 90.000, 66.000],
-    ["M9", 90.000, 70.000],
-    ["M9", 90.000, 74.000],
-    ["M9", 90.000, 78.000],
-    ["M9", 90.000, 102.000],
-    ["M9", 90.000, 106.000],
-    ["M9", 90.000, 110.000],
-    ["M9", 90.000, 114.000],
-    ["M9", 90.000, 118.000],
-    ["M9", 90.000, 142.000],
-    ["M9", 90.000, 146.000],
-    ["M9", 90.000, 150.000],
-    ["M9", 90.000, 154.000],
-    ["M9", 90.000, 158.000],
-    ["M9", 90.000, 182.000],
-    ["M9", 90.000, 186.000],
-    ["M9", 90.000, 190.000],
-    ["M9", 90.000, 194.000],
-    ["M9", 90.000, 198.000],
-    ["M9", 130.000, 22.000],
-    ["M9", 130.000, 26.000],
-    ["M9", 130.000, 30.000],
-    ["M9", 130.000, 34.000],
-    ["M9", 130.000, 38.000],
-    ["M9", 130.000, 62.000],
-    ["M9", 130.000, 66.000],
-    ["M9", 130.000, 70.000],
-    ["M9", 130.000, 74.000],
-    ["M9", 130.000, 78.000],
-    ["M9", 130.000, 102.000],
-    ["M9", 130.000, 106.000],
-    ["M9", 130.000, 110.000],
-    ["M9", 130.000, 114.000],
-    ["M9", 130.000, 118.000],
-    ["M9", 130.000, 142.000],
-    ["M9", 130.000, 146.000],
-    ["M9", 130.000, 150.000],
-    ["M9", 130.000, 154.000],
-    ["M9", 130.000, 158.000],
-    ["M9", 130.000, 182.000],
-    ["M9", 130.000, 186.000],
-    ["M9", 130.000, 190.000],
-    ["M9", 130.000, 194.000],
-    ["M9", 130.000, 198.000],
-    ["M9", 170.000, 22.000],
-    ["M9", 170.000, 26.000],
-    ["M9", 170.000, 30.000],
-    ["M9", 170.000, 34.000],
-    ["M9", 170.000, 38.000],
-    ["M9", 170.000, 62.000],
-    ["M9", 170.000, 66.000],
-    ["M9", 170.000, 70.000],
-    ["M9", 170.000, 74.000],
-    ["M9", 170.000, 78.000],
-    ["M9", 170.000, 102.000],
-    ["M9", 170.000, 106.000],
-    ["M9", 170.000, 110.000],
-    ["M9", 170.000, 114.000],
-    ["M9", 170.000, 118.000],
-    ["M9", 170.000, 142.000],
-    ["M9", 170.000, 146.000],
-    ["M9", 170.000, 150.000],
-    ["M9", 170.000, 154.000],
-    ["M9", 170.000, 158.000],
-    ["M9", 170.000, 182.000],
-    ["M9", 170.000, 186.000],
-    ["M9", 170.000, 190.000],
-    ["M9", 170.000, 194.000],
-    ["M9", 170.000, 198.000],
-    ["M9", 210.000, 22.000],
-    ["M9", 210.000, 26.000],
-    ["M9", 210.000, 30.000],
-    ["M9", 210.000, 34.000],
-    ["M9", 210.000, 38.000],
-    ["M9", 210.000, 62.000],
-    ["M9", 210.000, 66.000],
-    ["M9", 210.000, 70.000],
-    ["M9", 210.000, 74.000],
-    ["M9", 210.000, 78.000],
-    ["M9", 210.000, 102.000],
-    ["M9", 210.000, 106.000],
-    ["M9", 210.000, 110.000],
-    ["M9", 210.000, 114.000],
-    ["M9", 210.000, 118.000],
-    ["M9", 210.000, 142.000],
-    ["M9", 210.000, 146.000],
-    ["M9", 210.000, 150.000],
-    ["M9", 210.000, 154.000],
-    ["M9", 210.000, 158.000],
-    ["M9", 210.000, 182.000],
-    ["M9", 210.000, 186.000],
-    ["M9", 210.000, 190.000],
-    ["M9", 210.000, 194.000],
-    ["M9", 210.000, 198.000],
-    ["M9", 250.000, 22.000],
-    ["M9", 250.000, 26.000],
-    ["M9", 250.000, 30.000],
-    ["M9", 250.000, 34.000],
-    ["M9", 250.000, 38.000],
-    ["M9", 250.000, 62.000],
-    ["M9", 250.000, 66.000],
-    ["M9", 250.000, 70.000],
-    ["M9", 250.000, 74.000],
-    ["M9", 250.000, 78.000],
-    ["M9", 250.000, 102.000],
-    ["M9", 250.000, 106.000],
-    ["M9", 250.000, 110.000],
-    ["M9", 250.000, 114.000],
-    ["M9", 250.000, 118.000],
-    ["M9", 250.000, 142.000],
-    ["M9", 250.000, 146.000],
-    ["M9", 250.000, 150.000],
-    ["M9", 250.000, 154.000],
-    ["M9", 250.000, 158.000],
-    ["M9", 250.000, 182.000],
-    ["M9", 250.000, 186.000],
-    ["M9", 250.000, 190.000],
-    ["M9", 250.000, 194.000],
-    ["M9", 250.000, 198.000],
-    ["M9", 290.000, 22.000],
-    ["M9", 290.000, 26.000],
-    ["M9", 290.000, 30.000],
-    ["M9", 290.000, 34.000],
-    ["M9", 290.000, 38.000],
-    ["M9", 290.000, 62.000],
-    ["M9", 290.000, 66.000],
-    ["M9", 290.000, 70.000],
-    ["M9", 290.000, 74.000],
-    ["M9", 290.000, 78.000],
-    ["M9", 290.000, 102.000],
-    ["M9", 290.000, 106.000],
-    ["M9", 290.000, 110.000],
-    ["M9", 290.000, 114.000],
-    ["M9", 290.000, 118.000],
-    ["M9", 290.000, 142.000],
-    ["M9", 290.000, 146.000],
-    ["M9", 290.000, 150.000],
-    ["M9", 290.000, 154.000],
-    ["M9", 290.000, 158.000],
-    ["M9", 290.000, 182.000],
-    ["M9", 290.000, 186.000],
-    ["M9", 290.000, 190.000],
-    ["M9", 290.000, 194.000],
-    ["M9", 290.000, 198.000],
-    ["M9", 330.000, 22.000],
-    ["M9", 330.000, 26.000],
-    ["M9", 330.000, 30.000],
-    ["M9", 330.000, 34.000],
-    ["M9", 330.000, 38.000],
-    ["M9", 330.000, 62.000],
-    ["M9", 330.000, 66.000],
-    ["M9", 330.000, 70.000],
-    ["M9", 330.000, 74.000],
-    ["M9", 330.000, 78.000],
-    ["M9", 330.000, 102.000],
-    ["M9", 330.000, 106.000],
-    ["M9", 330.000, 110.000],
-    ["M9", 330.000, 114.000],
-    ["M9", 330.000, 118.000],
-    ["M9", 330.000, 142.000],
-    ["M9", 330.000, 146.000],
-    ["M9", 330.000, 150.000],
-    ["M9", 330.000, 154.000],
-    ["M9", 330.000, 158.000],
-    ["M9", 330.000, 182.000],
-    ["M9", 330.000, 186.000],
-    ["M9", 330.000, 190.000],
-    ["M9", 330.000, 194.000],
-    ["M9", 330.000, 198.000],
-    ["M9", 370.000, 22.000],
-    ["M9", 370.000, 26.000],
-    ["M9", 370.000, 30.000],
-    ["M9", 370.000, 34.000],
-    ["M9", 370.000, 38.000],
-    ["M9", 370.000, 62.000],
-    ["M9", 370.000, 66.000],
-    ["M9", 370.000, 70.000],
-    ["M9", 370.000, 74.000],
-    ["M9", 370.000, 78.000],
-    ["M9", 370.000, 102.000],
-    ["M9", 370.000, 106.000],
-    ["M9", 370.000, 110.000],
-    ["M9", 370.000, 114.000],
-    ["M9", 370.000, 118.000],
-    ["M9", 370.000, 142.000],
-    ["M9", 370.000, 146.000],
-    ["M9", 370.000, 150.000],
-    ["M9", 370.000, 154.000],
-    ["M9", 370.000, 158.000],
-    ["M9", 370.000, 182.000],
-    ["M9", 370.000, 186.000],
-    ["M9", 370.000, 190.000],
-    ["M9", 370.000, 194.000],
-    ["M9", 370.000, 198.000],
+    ["M9", 6.000, 2.000],
+    ["M9", 6.000, 6.000],
+    ["M9", 6.000, 10.000],
+    ["M9", 6.000, 14.000],
+    ["M9", 6.000, 18.000],
+    ["M9", 6.000, 42.000],
+    ["M9", 6.000, 46.000],
+    ["M9", 6.000, 50.000],
+    ["M9", 6.000, 54.000],
+    ["M9", 6.000, 58.000],
+    ["M9", 6.000, 82.000],
+    ["M9", 6.000, 86.000],
+    ["M9", 6.000, 90.000],
+    ["M9", 6.000, 94.000],
+    ["M9", 6.000, 98.000],
+    ["M9", 6.000, 122.000],
+    ["M9", 6.000, 126.000],
+    ["M9", 6.000, 130.000],
+    ["M9", 6.000, 134.000],
+    ["M9", 6.000, 138.000],
+    ["M9", 6.000, 162.000],
+    ["M9", 6.000, 166.000],
+    ["M9", 6.000, 170.000],
+    ["M9", 6.000, 174.000],
+    ["M9", 6.000, 178.000],
+    ["M9", 14.000, 2.000],
+    ["M9", 14.000, 6.000],
+    ["M9", 14.000, 10.000],
+    ["M9", 14.000, 14.000],
+    ["M9", 14.000, 18.000],
+    ["M9", 14.000, 42.000],
+    ["M9", 14.000, 46.000],
+    ["M9", 14.000, 50.000],
+    ["M9", 14.000, 54.000],
+    ["M9", 14.000, 58.000],
+    ["M9", 14.000, 82.000],
+    ["M9", 14.000, 86.000],
+    ["M9", 14.000, 90.000],
+    ["M9", 14.000, 94.000],
+    ["M9", 14.000, 98.000],
+    ["M9", 14.000, 122.000],
+    ["M9", 14.000, 126.000],
+    ["M9", 14.000, 130.000],
+    ["M9", 14.000, 134.000],
+    ["M9", 14.000, 138.000],
+    ["M9", 14.000, 162.000],
+    ["M9", 14.000, 166.000],
+    ["M9", 14.000, 170.000],
+    ["M9", 14.000, 174.000],
+    ["M9", 14.000, 178.000],
+    ["M9", 46.000, 2.000],
+    ["M9", 46.000, 6.000],
+    ["M9", 46.000, 10.000],
+    ["M9", 46.000, 14.000],
+    ["M9", 46.000, 18.000],
+    ["M9", 46.000, 42.000],
+    ["M9", 46.000, 46.000],
+    ["M9", 46.000, 50.000],
+    ["M9", 46.000, 54.000],
+    ["M9", 46.000, 58.000],
+    ["M9", 46.000, 82.000],
+    ["M9", 46.000, 86.000],
+    ["M9", 46.000, 90.000],
+    ["M9", 46.000, 94.000],
+    ["M9", 46.000, 98.000],
+    ["M9", 46.000, 122.000],
+    ["M9", 46.000, 126.000],
+    ["M9", 46.000, 130.000],
+    ["M9", 46.000, 134.000],
+    ["M9", 46.000, 138.000],
+    ["M9", 46.000, 162.000],
+    ["M9", 46.000, 166.000],
+    ["M9", 46.000, 170.000],
+    ["M9", 46.000, 174.000],
+    ["M9", 46.000, 178.000],
+    ["M9", 54.000, 2.000],
+    ["M9", 54.000, 6.000],
+    ["M9", 54.000, 10.000],
+    ["M9", 54.000, 14.000],
+    ["M9", 54.000, 18.000],
+    ["M9", 54.000, 42.000],
+    ["M9", 54.000, 46.000],
+    ["M9", 54.000, 50.000],
+    ["M9", 54.000, 54.000],
+    ["M9", 54.000, 58.000],
+    ["M9", 54.000, 82.000],
+    ["M9", 54.000, 86.000],
+    ["M9", 54.000, 90.000],
+    ["M9", 54.000, 94.000],
+    ["M9", 54.000, 98.000],
+    ["M9", 54.000, 122.000],
+    ["M9", 54.000, 126.000],
+    ["M9", 54.000, 130.000],
+    ["M9", 54.000, 134.000],
+    ["M9", 54.000, 138.000],
+    ["M9", 54.000, 162.000],
+    ["M9", 54.000, 166.000],
+    ["M9", 54.000, 170.000],
+    ["M9", 54.000, 174.000],
+    ["M9", 54.000, 178.000],
+    ["M9", 86.000, 2.000],
+    ["M9", 86.000, 6.000],
+    ["M9", 86.000, 10.000],
+    ["M9", 86.000, 14.000],
+    ["M9", 86.000, 18.000],
+    ["M9", 86.000, 42.000],
+    ["M9", 86.000, 46.000],
+    ["M9", 86.000, 50.000],
+    ["M9", 86.000, 54.000],
+    ["M9", 86.000, 58.000],
+    ["M9", 86.000, 82.000],
+    ["M9", 86.000, 86.000],
+    ["M9", 86.000, 90.000],
+    ["M9", 86.000, 94.000],
+    ["M9", 86.000, 98.000],
+    ["M9", 86.000, 122.000],
+    ["M9", 86.000, 126.000],
+    ["M9", 86.000, 130.000],
+    ["M9", 86.000, 134.000],
+    ["M9", 86.000, 138.000],
+    ["M9", 86.000, 162.000],
+    ["M9", 86.000, 166.000],
+    ["M9", 86.000, 170.000],
+    ["M9", 86.000, 174.000],
+    ["M9", 86.000, 178.000],
+    ["M9", 94.000, 2.000],
+    ["M9", 94.000, 6.000],
+    ["M9", 94.000, 10.000],
+    ["M9", 94.000, 14.000],
+    ["M9", 94.000, 18.000],
+    ["M9", 94.000, 42.000],
+    ["M9", 94.000, 46.000],
+    ["M9", 94.000, 50.000],
+    ["M9", 94.000, 54.000],
+    ["M9", 94.000, 58.000],
+    ["M9", 94.000, 82.000],
+    ["M9", 94.000, 86.000],
+    ["M9", 94.000, 90.000],
+    ["M9", 94.000, 94.000],
+    ["M9", 94.000, 98.000],
+    ["M9", 94.000, 122.000],
+    ["M9", 94.000, 126.000],
+    ["M9", 94.000, 130.000],
+    ["M9", 94.000, 134.000],
+    ["M9", 94.000, 138.000],
+    ["M9", 94.000, 162.000],
+    ["M9", 94.000, 166.000],
+    ["M9", 94.000, 170.000],
+    ["M9", 94.000, 174.000],
+    ["M9", 94.000, 178.000],
+    ["M9", 126.000, 2.000],
+    ["M9", 126.000, 6.000],
+    ["M9", 126.000, 10.000],
+    ["M9", 126.000, 14.000],
+    ["M9", 126.000, 18.000],
+    ["M9", 126.000, 42.000],
+    ["M9", 126.000, 46.000],
+    ["M9", 126.000, 50.000],
+    ["M9", 126.000, 54.000],
+    ["M9", 126.000, 58.000],
+    ["M9", 126.000, 82.000],
+    ["M9", 126.000, 86.000],
+    ["M9", 126.000, 90.000],
+    ["M9", 126.000, 94.000],
+    ["M9", 126.000, 98.000],
+    ["M9", 126.000, 122.000],
+    ["M9", 126.000, 126.000],
+    ["M9", 126.000, 130.000],
+    ["M9", 126.000, 134.000],
+    ["M9", 126.000, 138.000],
+    ["M9", 126.000, 162.000],
+    ["M9", 126.000, 166.000],
+    ["M9", 126.000, 170.000],
+    ["M9", 126.000, 174.000],
+    ["M9", 126.000, 178.000],
+    ["M9", 134.000, 2.000],
+    ["M9", 134.000, 6.000],
+    ["M9", 134.000, 10.000],
+    ["M9", 134.000, 14.000],
+    ["M9", 134.000, 18.000],
+    ["M9", 134.000, 42.000],
+    ["M9", 134.000, 46.000],
+    ["M9", 134.000, 50.000],
+    ["M9", 134.000, 54.000],
+    ["M9", 134.000, 58.000],
+    ["M9", 134.000, 82.000],
+    ["M9", 134.000, 86.000],
+    ["M9", 134.000, 90.000],
+    ["M9", 134.000, 94.000],
+    ["M9", 134.000, 98.000],
+    ["M9", 134.000, 122.000],
+    ["M9", 134.000, 126.000],
+    ["M9", 134.000, 130.000],
+    ["M9", 134.000, 134.000],
+    ["M9", 134.000, 138.000],
+    ["M9", 134.000, 162.000],
+    ["M9", 134.000, 166.000],
+    ["M9", 134.000, 170.000],
+    ["M9", 134.000, 174.000],
+    ["M9", 134.000, 178.000],
+    ["M9", 166.000, 2.000],
+    ["M9", 166.000, 6.000],
+    ["M9", 166.000, 10.000],
+    ["M9", 166.000, 14.000],
+    ["M9", 166.000, 18.000],
+    ["M9", 166.000, 42.000],
+    ["M9", 166.000, 46.000],
+    ["M9", 166.000, 50.000],
+    ["M9", 166.000, 54.000],
+    ["M9", 166.000, 58.000],
+    ["M9", 166.000, 82.000],
+    ["M9", 166.000, 86.000],
+    ["M9", 166.000, 90.000],
+    ["M9", 166.000, 94.000],
+    ["M9", 166.000, 98.000],
+    ["M9", 166.000, 122.000],
+    ["M9", 166.000, 126.000],
+    ["M9", 166.000, 130.000],
+    ["M9", 166.000, 134.000],
+    ["M9", 166.000, 138.000],
+    ["M9", 166.000, 162.000],
+    ["M9", 166.000, 166.000],
+    ["M9", 166.000, 170.000],
+    ["M9", 166.000, 174.000],
+    ["M9", 166.000, 178.000],
+    ["M9", 174.000, 2.000],
+    ["M9", 174.000, 6.000],
+    ["M9", 174.000, 10.000],
+    ["M9", 174.000, 14.000],
+    ["M9", 174.000, 18.000],
+    ["M9", 174.000, 42.000],
+    ["M9", 174.000, 46.000],
+    ["M9", 174.000, 50.000],
+    ["M9", 174.000, 54.000],
+    ["M9", 174.000, 58.000],
+    ["M9", 174.000, 82.000],
+    ["M9", 174.000, 86.000],
+    ["M9", 174.000, 90.000],
+    ["M9", 174.000, 94.000],
+    ["M9", 174.000, 98.000],
+    ["M9", 174.000, 122.000],
+    ["M9", 174.000, 126.000],
+    ["M9", 174.000, 130.000],
+    ["M9", 174.000, 134.000],
+    ["M9", 174.000, 138.000],
+    ["M9", 174.000, 162.000],
+    ["M9", 174.000, 166.000],
+    ["M9", 174.000, 170.000],
+    ["M9", 174.000, 174.000],
+    ["M9", 174.000, 178.000],
+    ["M9", 206.000, 2.000],
+    ["M9", 206.000, 6.000],
+    ["M9", 206.000, 10.000],
+    ["M9", 206.000, 14.000],
+    ["M9", 206.000, 18.000],
+    ["M9", 206.000, 42.000],
+    ["M9", 206.000, 46.000],
+    ["M9", 206.000, 50.000],
+    ["M9", 206.000, 54.000],
+    ["M9", 206.000, 58.000],
+    ["M9", 206.000, 82.000],
+    ["M9", 206.000, 86.000],
+    ["M9", 206.000, 90.000],
+    ["M9", 206.000, 94.000],
+    ["M9", 206.000, 98.000],
+    ["M9", 206.000, 122.000],
+    ["M9", 206.000, 126.000],
+    ["M9", 206.000, 130.000],
+    ["M9", 206.000, 134.000],
+    ["M9", 206.000, 138.000],
+    ["M9", 206.000, 162.000],
+    ["M9", 206.000, 166.000],
+    ["M9", 206.000, 170.000],
+    ["M9", 206.000, 174.000],
+    ["M9", 206.000, 178.000],
+    ["M9", 214.000, 2.000],
+    ["M9", 214.000, 6.000],
+    ["M9", 214.000, 10.000],
+    ["M9", 214.000, 14.000],
+    ["M9", 214.000, 18.000],
+    ["M9", 214.000, 42.000],
+    ["M9", 214.000, 46.000],
+    ["M9", 214.000, 50.000],
+    ["M9", 214.000, 54.000],
+    ["M9", 214.000, 58.000],
+    ["M9", 214.000, 82.000],
+    ["M9", 214.000, 86.000],
+    ["M9", 214.000, 90.000],
+    ["M9", 214.000, 94.000],
+    ["M9", 214.000, 98.000],
+    ["M9", 214.000, 122.000],
+    ["M9", 214.000, 126.000],
+    ["M9", 214.000, 130.000],
+    ["M9", 214.000, 134.000],
+    ["M9", 214.000, 138.000],
+    ["M9", 214.000, 162.000],
+    ["M9", 214.000, 166.000],
+    ["M9", 214.000, 170.000],
+    ["M9", 214.000, 174.000],
+    ["M9", 214.000, 178.000],
+    ["M9", 246.000, 2.000],
+    ["M9", 246.000, 6.000],
+    ["M9", 246.000, 10.000],
+    ["M9", 246.000, 14.000],
+    ["M9", 246.000, 18.000],
+    ["M9", 246.000, 42.000],
+    ["M9", 246.000, 46.000],
+    ["M9", 246.000, 50.000],
+    ["M9", 246.000, 54.000],
+    ["M9", 246.000, 58.000],
+    ["M9", 246.000, 82.000],
+    ["M9", 246.000, 86.000],
+    ["M9", 246.000, 90.000],
+    ["M9", 246.000, 94.000],
+    ["M9", 246.000, 98.000],
+    ["M9", 246.000, 122.000],
+    ["M9", 246.000, 126.000],
+    ["M9", 246.000, 130.000],
+    ["M9", 246.000, 134.000],
+    ["M9", 246.000, 138.000],
+    ["M9", 246.000, 162.000],
+    ["M9", 246.000, 166.000],
+    ["M9", 246.000, 170.000],
+    ["M9", 246.000, 174.000],
+    ["M9", 246.000, 178.000],
+    ["M9", 254.000, 2.000],
+    ["M9", 254.000, 6.000],
+    ["M9", 254.000, 10.000],
+    ["M9", 254.000, 14.000],
+    ["M9", 254.000, 18.000],
+    ["M9", 254.000, 42.000],
+    ["M9", 254.000, 46.000],
+    ["M9", 254.000, 50.000],
+    ["M9", 254.000, 54.000],
+    ["M9", 254.000, 58.000],
+    ["M9", 254.000, 82.000],
+    ["M9", 254.000, 86.000],
+    ["M9", 254.000, 90.000],
+    ["M9", 254.000, 94.000],
+    ["M9", 254.000, 98.000],
+    ["M9", 254.000, 122.000],
+    ["M9", 254.000, 126.000],
+    ["M9", 254.000, 130.000],
+    ["M9", 254.000, 134.000],
+    ["M9", 254.000, 138.000],
+    ["M9", 254.000, 162.000],
+    ["M9", 254.000, 166.000],
+    ["M9", 254.000, 170.000],
+    ["M9", 254.000, 174.000],
+    ["M9", 254.000, 178.000],
+    ["M9", 286.000, 2.000],
+    ["M9", 286.000, 6.000],
+    ["M9", 286.000, 10.000],
+    ["M9", 286.000, 14.000],
+    ["M9", 286.000, 18.000],
+    ["M9", 286.000, 42.000],
+    ["M9", 286.000, 46.000],
+    ["M9", 286.000, 50.000],
+    ["M9", 286.000, 54.000],
+    ["M9", 286.000, 58.000],
+    ["M9", 286.000, 82.000],
+    ["M9", 286.000, 86.000],
+    ["M9", 286.000, 90.000],
+    ["M9", 286.000, 94.000],
+    ["M9", 286.000, 98.000],
+    ["M9", 286.000, 122.000],
+    ["M9", 286.000, 126.000],
+    ["M9", 286.000, 130.000],
+    ["M9", 286.000, 134.000],
+    ["M9", 286.000, 138.000],
+    ["M9", 286.000, 162.000],
+    ["M9", 286.000, 166.000],
+    ["M9", 286.000, 170.000],
+    ["M9", 286.000, 174.000],
+    ["M9", 286.000, 178.000],
+    ["M9", 294.000, 2.000],
+    ["M9", 294.000, 6.000],
+    ["M9", 294.000, 10.000],
+    ["M9", 294.000, 14.000],
+    ["M9", 294.000, 18.000],
+    ["M9", 294.000, 42.000],
+    ["M9", 294.000, 46.000],
+    ["M9", 294.000, 50.000],
+    ["M9", 294.000, 54.000],
+    ["M9", 294.000, 58.000],
+    ["M9", 294.000, 82.000],
+    ["M9", 294.000, 86.000],
+    ["M9", 294.000, 90.000],
+    ["M9", 294.000, 94.000],
+    ["M9", 294.000, 98.000],
+    ["M9", 294.000, 122.000],
+    ["M9", 294.000, 126.000],
+    ["M9", 294.000, 130.000],
+    ["M9", 294.000, 134.000],
+    ["M9", 294.000, 138.000],
+    ["M9", 294.000, 162.000],
+    ["M9", 294.000, 166.000],
+    ["M9", 294.000, 170.000],
+    ["M9", 294.000, 174.000],
+    ["M9", 294.000, 178.000],
+    ["M9", 326.000, 2.000],
+    ["M9", 326.000, 6.000],
+    ["M9", 326.000, 10.000],
+    ["M9", 326.000, 14.000],
+    ["M9", 326.000, 18.000],
+    ["M9", 326.000, 42.000],
+    ["M9", 326.000, 46.000],
+    ["M9", 326.000, 50.000],
+    ["M9", 326.000, 54.000],
+    ["M9", 326.000, 58.000],
+    ["M9", 326.000, 82.000],
+    ["M9", 326.000, 86.000],
+    ["M9", 326.000, 90.000],
+    ["M9", 326.000, 94.000],
+    ["M9", 326.000, 98.000],
+    ["M9", 326.000, 122.000],
+    ["M9", 326.000, 126.000],
+    ["M9", 326.000, 130.000],
+    ["M9", 326.000, 134.000],
+    ["M9", 326.000, 138.000],
+    ["M9", 326.000, 162.000],
+    ["M9", 326.000, 166.000],
+    ["M9", 326.000, 170.000],
+    ["M9", 326.000, 174.000],
+    ["M9", 326.000, 178.000],
+    ["M9", 334.000, 2.000],
+    ["M9", 334.000, 6.000],
+    ["M9", 334.000, 10.000],
+    ["M9", 334.000, 14.000],
+    ["M9", 334.000, 18.000],
+    ["M9", 334.000, 42.000],
+    ["M9", 334.000, 46.000],
+    ["M9", 334.000, 50.000],
+    ["M9", 334.000, 54.000],
+    ["M9", 334.000, 58.000],
+    ["M9", 334.000, 82.000],
+    ["M9", 334.000, 86.000],
+    ["M9", 334.000, 90.000],
+    ["M9", 334.000, 94.000],
+    ["M9", 334.000, 98.000],
+    ["M9", 334.000, 122.000],
+    ["M9", 334.000, 126.000],
+    ["M9", 334.000, 130.000],
+    ["M9", 334.000, 134.000],
+    ["M9", 334.000, 138.000],
+    ["M9", 334.000, 162.000],
+    ["M9", 334.000, 166.000],
+    ["M9", 334.000, 170.000],
+    ["M9", 334.000, 174.000],
+    ["M9", 334.000, 178.000],
+    ["M9", 366.000, 2.000],
+    ["M9", 366.000, 6.000],
+    ["M9", 366.000, 10.000],
+    ["M9", 366.000, 14.000],
+    ["M9", 366.000, 18.000],
+    ["M9", 366.000, 42.000],
+    ["M9", 366.000, 46.000],
+    ["M9", 366.000, 50.000],
+    ["M9", 366.000, 54.000],
+    ["M9", 366.000, 58.000],
+    ["M9", 366.000, 82.000],
+    ["M9", 366.000, 86.000],
+    ["M9", 366.000, 90.000],
+    ["M9", 366.000, 94.000],
+    ["M9", 366.000, 98.000],
+    ["M9", 366.000, 122.000],
+    ["M9", 366.000, 126.000],
+    ["M9", 366.000, 130.000],
+    ["M9", 366.000, 134.000],
+    ["M9", 366.000, 138.000],
+    ["M9", 366.000, 162.000],
+    ["M9", 366.000, 166.000],
+    ["M9", 366.000, 170.000],
+    ["M9", 366.000, 174.000],
+    ["M9", 366.000, 178.000],
+    ["M9", 374.000, 2.000],
+    ["M9", 374.000, 6.000],
+    ["M9", 374.000, 10.000],
+    ["M9", 374.000, 14.000],
+    ["M9", 374.000, 18.000],
+    ["M9", 374.000, 42.000],
+    ["M9", 374.000, 46.000],
+    ["M9", 374.000, 50.000],
+    ["M9", 374.000, 54.000],
+    ["M9", 374.000, 58.000],
+    ["M9", 374.000, 82.000],
+    ["M9", 374.000, 86.000],
+    ["M9", 374.000, 90.000],
+    ["M9", 374.000, 94.000],
+    ["M9", 374.000, 98.000],
+    ["M9", 374.000, 122.000],
+    ["M9", 374.000, 126.000],
+    ["M9", 374.000, 130.000],
+    ["M9", 374.000, 134.000],
+    ["M9", 374.000, 138.000],
+    ["M9", 374.000, 162.000],
+    ["M9", 374.000, 166.000],
+    ["M9", 374.000, 170.000],
+    ["M9", 374.000, 174.000],
+    ["M9", 374.000, 178.000],
 ]

@@ -38,3 +38,18 @@ doc/images/engine_placed.png: $(BUILD)/engine/place.def
 doc/images/engine_routed.png: $(BUILD)/engine/final.def
 	DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$(ROOT)/$@ EXTRA_LEFS='$(SLICE_LEF)' \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(ROOT)/flow/engine/picture.tcl
+
+# picture of the engine's M7 to M9 grid
+doc/images/engine_grid.png: $(BUILD)/engine/final.def
+	DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$(ROOT)/$@ EXTRA_LEFS='$(SLICE_LEF)' \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(ROOT)/flow/engine/grid_picture.tcl
+
+# feed points of the bump model, from the routed M9 straps
+$(ROOT)/signoff/engine_power.toml: $(BUILD)/engine/final.def $(ROOT)/scripts/bump_sources.tcl
+	BUMP_DEF=$< BUMP_OUTPUT=$@ $(LAYOUT_SCRIPT) $(ROOT)/scripts/bump_sources.tcl
+
+.PHONY: engine-bumps
+engine-bumps: $(ROOT)/signoff/engine_power.toml
+
+# the merge takes the slice's layout
+$(BUILD)/engine/final.gds: $(wildcard $(BUILD)/slice/final.gds)

@@ -69,22 +69,25 @@ First review
      - The run-time copy of the macro Liberty has no internal power; the
        1.8 mW is added as the stated macro power at the slice level. Bumps
        are modelled as VDD and VSS on 40 um grids offset by 20 um.
-     - Slice sign-off power and IR (slice-09: 23.5 mW, of it 15.6 mW in
-       the macros; 0.852% drop); engine sign-off IR (engine-13).
+     - Slice sign-off power and IR (slice-12: 23.55 mW, of it 15.6 mW in
+       the macros; 0.90% drop); engine sign-off IR (engine-15: 0.70% on
+       VDD, 1.02% on VSS).
    * - DR-7
      - With M5 straps only over the macros, lane rows between two M6 straps
        had no via path to the M6 supply pins.
      - high
-     - M5 straps across the whole slice core, crossing the macros too.
-     - The slice's grid and IR checks in sign-off (slice-09).
+     - M5 straps across the whole slice core, crossing the macros too
+       (over the macros, narrower straps of the store's own grid).
+     - The slice's grid and IR checks in sign-off (slice-12).
    * - DR-8
      - The clock insertion budget was met only by luck: about 550 ps of the
        600 ps limit with RVT repeaters and a stock slice tree.
      - medium
-     - LVT trunk and H-tree on M6 and M7 with a double-width rule; slice
-       tree built with M5's wire resistance, at most 250 ps.
-     - Flat insertion delay and skew on the routed engine: 483 ps and
-       54 ps at SS (``make clock-tree``, engine-13).
+     - LVT trunk and H-tree on M6 and M7 with a wide-wire rule (0.16 um,
+       because the kit's width table has no double width); slice tree
+       built with M5's wire resistance, at most 250 ps.
+     - Flat insertion delay and skew on the routed engine: 476 ps and
+       55 ps at SS (``make clock-tree``, engine-15).
 
 Second review
 -------------
@@ -128,17 +131,17 @@ Second review
        registers. Integration must clock the neighbours' registers at the
        same latency, within the stated tolerance.
      - Sign-off timing of the routed engine: port budgets from the mean
-       arrival, and the clocks check of the port registers (engine-13).
+       arrival, and the clocks check of the port registers (engine-15).
    * - R2-4
      - The engine IR analysis seemed to have no current for the slices, so
        its 2% share could pass with the top's current alone.
      - high
      - No change to the plan. Sign-off charges each hardened block with the
        power of its own run (23.5 mW a slice, 15.6 mW of it in the macros),
-       so the case does not hold. With that current the engine grid misses
-       its share (engine-13), which is listed as open.
-     - Engine sign-off IR (engine-13): drop at the slice pins of 6.0% on
-       VDD and 7.2% on VSS, against 2%.
+       so the case does not hold. With that current the grid meets its
+       share once every bump pad sits on straps of its own net.
+     - Engine sign-off IR (engine-15): drop of 0.70% on VDD and 1.02% on
+       VSS, against 2%.
    * - R2-5
      - A one-cycle core reset released the collector before the slices,
        which still held old results, so every later result was shifted.

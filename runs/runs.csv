@@ -24,3 +24,7 @@ slice-09,slice,3a32e46,GDS (whole sign-off PASS),28.8,0,9.9,0,0,3749 (55%),slice
 engine-13,engine,8835adf,GDS (whole sign-off: ir and drc fail),38.2,0,2.3,0,525,,engine-13.rst
 slice-10,slice,75f16b8,GDS (whole sign-off: ir fails at 1.09%),31.6,0,10.2,0,0,3760 (55%),slice-10.rst
 slice-11,slice,75f16b8,GDS (whole sign-off PASS),28.1,0,9.2,0,0,3768 (55%),slice-11.rst
+engine-14,engine,75f16b8,GDS (whole sign-off: drc and lvs fail on a shared via name),23.5,0,2.5,0,26388,,engine-14.rst
+slice-12,slice,75f16b8,GDS (whole sign-off PASS),21.9,0,7.9,0,0,3757 (55%),slice-12.rst
+engine-15,engine,75f16b8,GDS (whole sign-off: levels fails on the slice GDS's time stamps),40.8,0,4.5,0,0,,engine-15.rst
+slice-13,slice,75f16b8,GDS (whole sign-off PASS; slice-12's layout),21.9,0,7.9,0,0,3757 (55%),slice-13.rst

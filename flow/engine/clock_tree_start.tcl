@@ -126,10 +126,12 @@ foreach sink $sinks {
 utl::info FLW 972 "clock taps at x [join [lmap x $tap_x {format %.1f $x}] {, }], register groups of [join $group_sizes {, }] sinks"
 
 # trunk wires
-# The trunk and H-tree nets take double width and spacing on M6 and M7.
-# They are held as placed, or the tree builder puts one more buffer on
-# the port's wire (about 70 ps).
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# The trunk and H-tree nets are wide on M6 and M7. The kit's width table
+# allows 0.032, 0.16, 0.288 um and so on, and a double-width wire is cut
+# back to the minimum by the router, so they take 0.16 um with the wide
+# spacing of 0.072 um. They are held as placed, or the tree builder puts
+# one more buffer on the port's wire (about 70 ps).
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
 foreach name $::engine_trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
   set_dont_touch [get_nets $name]

@@ -54,8 +54,8 @@ Coverage and mutants
 
 The runs reach every line and branch of the RTL: 618 lines and 243
 branches of the engine, 175 and 68 of the slice. Of the drawn mutants the
-benches catch 27 of 30 and 19 of 20 in the slice's control, and 27 of 30
-and 20 of 20 in the engine. The survivors leave every port unchanged in
+benches catch 27 of 30 and 19 of 20 in the slice's control, and 29 of 30
+and 20 of 20 in the engine (slice-13, engine-16). The survivors leave every port unchanged in
 every cycle, so no port-level test can catch them:
 
 .. list-table::
@@ -81,7 +81,10 @@ every cycle, so no port-level test can catch them:
        entry at the write pointer is always free
 
 A scan unload right after reset would show the reset-value survivors in a
-netlist; it is not part of the bench.
+netlist; it is not part of the bench. A bench that reads the registers
+inside the RTL was tried and cannot serve: the mutants run on the design as
+Yosys writes it, in which the slice's internal names are gone, so that
+bench does not build there.
 
 Own checks
 ----------
@@ -98,7 +101,7 @@ Own checks
        domain's reset (``make four-state``)
    * - scan shift
      - shifts every chain of the routed netlist and fails on a broken, short
-       or crossed chain (``make slice-scan``)
+       or crossed chain (``make slice-scan``, ``make engine-scan``)
    * - SLVT share
      - counts the threshold flavours of the standard cells of both levels,
        the slices eight times (``make vt-share``)

@@ -9,7 +9,7 @@ engine,hold_slack_ns,0.004493
 engine,max_delays_ns,0.909
 engine,multicycles,21
 engine,period_ns,0.909
-engine,power_mw,9.63182
+engine,power_mw,198.03
 engine,setup_slack_ns,0.04081
 engine,synth_cells,20177
 engine,timed_endpoints,35675

@@ -7,7 +7,8 @@ SIGNOFF_JOBS ?= 8
 .PHONY: signoff signoff-slice signoff-engine
 
 signoff: signoff-engine
-	$(MAKE) --no-print-directory -k figures
+	$(MAKE) --no-print-directory -k figures \
+		FOUR_STATE_NETLISTS="$(BUILD)/engine/final.v $(BUILD)/slice/final.v"
 
 signoff-slice:
 	$(MAKE) --no-print-directory -j 1 slice-final slice-views slice-scan

@@ -50,6 +50,13 @@ at FF, clock insertion 475.6 ps and skew 54.9 ps at SS, SLVT 7.2%. The
 scan shift of this netlist passes through all 40 chains (27,363 flops) on
 the project's simulator.
 
-What the run leaves out: drc ran on 173 of 861 windows (a run with
-``--seed 2`` draws others), and asap7 has no LVS deck, so lvs traces
-metal to the cells' pins and extracts no devices.
+What the run leaves out: drc ran on 173 of 861 windows, and asap7 has no
+LVS deck, so lvs traces metal to the cells' pins and extracts no devices.
+A second draw, ``signoff run signoff/engine.toml --only drc --seed 2``,
+ran the deck on another 173 windows (which may overlap the first) and
+judged no marker either:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1535 s
+           note: 147380 markers lie in 15 rules that stock blocks break too, and are not judged

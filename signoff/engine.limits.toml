@@ -79,3 +79,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_tile_cycles"
 max = 70136
+
+# engine outline fixed at RTL freeze: 2:1, 405 x 202.5 um, from the frozen slice
+[[goal]]
+figure = "die_area_um2"
+min = 82012.0
+max = 82013.0

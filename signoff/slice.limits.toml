@@ -29,3 +29,10 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# slice outline fixed at RTL freeze: 52% utilization of the frozen netlist,
+# 85.0 x 85.05 um die
+[[goal]]
+figure = "die_area_um2"
+min = 7228.0
+max = 7230.0

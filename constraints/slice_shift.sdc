@@ -1,6 +1,3 @@
-# scan enable held high while shifting
-set_case_analysis 1 [get_ports scan_en]
-
 # core clock at the shift rate
 set clk_period 10000
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -22,6 +19,8 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # tester
+# scan_en is left free like every other input, so that its tree to the scan
+# flops and the clock gates' test enables is timed against the tester's budget.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set tester_budget [expr {0.5 * $clk_period}]

@@ -1,11 +1,13 @@
 Design review
 =============
 
-The plan was reviewed twice before design work by reviewers who had no part
-in it and worked from the requirements and the plan alone. Each finding
-below is a failing case that the reviewer worked through. The fix is the
-change made to the plan; the last column names the test or run that covers
-it.
+The plan was reviewed twice by reviewers who had no part in it and worked
+from the requirements and the plan alone. The first review came before
+design work. The second came while the design was under way, after the RTL
+had been written, so its fixes changed RTL, constraints and the
+specification that were already in use. Each finding below is a failing
+case that the reviewer worked through. The fix is the change that was made;
+the last column names the test or run that covers it.
 
 First review
 ------------

@@ -143,7 +143,8 @@ $(BUILD)/$(1)/$$($(1)_TOP).lef: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/writ
 
 $(BUILD)/$(1)/scan_shift.log: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/scan_shift.sh \
 		$(ROOT)/flow/$(1)/scan_shift_tb.sv
-	VERILATE='$$(SCAN_SHIFT_VERILATE)' $(ROOT)/flow/common/scan_shift.sh $(BUILD)/$(1)/final.v $(ROOT)/flow/$(1)/scan_shift_tb.sv \
+	VERILATE='$$(SCAN_SHIFT_VERILATE)' CELL_MODELS='$$(CELL_MODELS)' THREADS=$(NUM_CORES) \
+		$(ROOT)/flow/common/scan_shift.sh $(BUILD)/$(1)/final.v $(ROOT)/flow/$(1)/scan_shift_tb.sv \
 		$(PLATFORM_DIR) $(BUILD)/$(1)/scan_shift $$($(1)_BLOCK_NETLISTS) > $$@.new 2>&1 \
 		|| { tail -20 $$@.new; exit 1; }
 	mv $$@.new $$@
@@ -173,6 +174,11 @@ ci-place: $(BUILD)/slice/floorplan.odb
 		$(LAYOUT_SCRIPT) $(ROOT)/flow/common/check_grid.tcl > $(slice_WORK)/check_grid.log 2>&1; grid=$$?; \
 	tail -3 $(slice_WORK)/check_grid.log; \
 	test $$placed = 0 -a $$grid = 0
+
+# unit benches of the top's blocks
+.PHONY: top-benches
+top-benches:
+	$(MAKE) --no-print-directory -C $(ROOT)/tests/top BUILD=$(BUILD)/top_tests
 
 # pictures of the placed and routed slice
 doc/images/slice_placed.png: $(BUILD)/slice/place.def

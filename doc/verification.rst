@@ -99,6 +99,11 @@ Own checks
      - the RTL and the netlists from an all-unknown start, with the resets at
        their minimum lengths; fails if a control output is unknown after its
        domain's reset (``make four-state``)
+   * - unit benches of the top
+     - the register file with the core control (``tb_ahb_regs``) and the
+       distributor with its input buffer (``tb_distributor``), each in four
+       states from an all-unknown start against its own model
+       (``make top-benches``)
    * - scan shift
      - shifts every chain of the routed netlist and fails on a broken, short
        or crossed chain (``make slice-scan``, ``make engine-scan``)

@@ -14,7 +14,7 @@ SIGNOFF ?= signoff
 
 # longest first
 CI_STEPS := engine-mutants slice-mutants slice-flow engine-bench slice-bench slice-equivalence \
-	slice-early engine-early slice-targets four-state
+	slice-early engine-early slice-targets four-state top-benches
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -116,3 +116,7 @@ ci_comma := ,
 # four-state simulation of the RTL from an all-unknown start
 ci-four-state:
 	$(call ci_step,four-state,$(MAKE) --no-print-directory -j 1 four-state-rtl)
+
+# unit benches of the top's blocks
+ci-top-benches:
+	$(call ci_step,top-benches,$(MAKE) --no-print-directory -j 1 top-benches)

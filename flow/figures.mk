@@ -19,11 +19,11 @@ FOUR_STATE_NETLISTS ?= $(BUILD)/engine/synth.v $(BUILD)/slice/synth.v
 four-state: four-state-rtl four-state-netlist
 
 four-state-rtl: $(PLATFORM_DONE)
-	SIMULATE='$(FOUR_STATE_SIMULATE)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	SIMULATE='$(FOUR_STATE_SIMULATE)' CELL_MODELS='$(CELL_MODELS)' PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(ROOT)/scripts/four_state.sh $(FIGURES_DIR)/four_state_rtl
 
 four-state-netlist: $(PLATFORM_DONE)
-	SIMULATE='$(FOUR_STATE_SIMULATE)' PLATFORM_DIR=$(PLATFORM_DIR) \
+	SIMULATE='$(FOUR_STATE_SIMULATE)' CELL_MODELS='$(CELL_MODELS)' PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(ROOT)/scripts/four_state.sh $(FIGURES_DIR)/four_state_netlist $(FOUR_STATE_NETLISTS)
 
 # threshold flavors of the routed levels
@@ -94,7 +94,7 @@ figures-cases: $(PLATFORM_DONE)
 	! tclsh $(ROOT)/scripts/vt_share.tcl $(ROOT)/tests/cases/vt_share_unknown_cell.v $(VT_SHARE_ENGINE) \
 		> $(FIGURES_DIR)/cases/vt_share.log 2>&1
 	grep -q "neither a kit cell" $(FIGURES_DIR)/cases/vt_share.log
-	! SIMULATE='$(FOUR_STATE_SIMULATE)' PLATFORM_DIR=$(PLATFORM_DIR) $(ROOT)/scripts/four_state.sh \
+	! SIMULATE='$(FOUR_STATE_SIMULATE)' CELL_MODELS='$(CELL_MODELS)' PLATFORM_DIR=$(PLATFORM_DIR) $(ROOT)/scripts/four_state.sh \
 		$(FIGURES_DIR)/cases/four_state $(ROOT)/tests/cases/four_state_unreset_engine.sv \
 		> $(FIGURES_DIR)/cases/four_state.log 2>&1
 	grep -q 'wgt_ready is unknown' $(FIGURES_DIR)/cases/four_state.log

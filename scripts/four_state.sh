@@ -2,7 +2,8 @@
 # usage: four_state.sh WORK_DIR [NETLIST...]
 # With no netlist the engine's RTL is simulated, else the netlists of the
 # engine and the slice. SIMULATE holds the simulator's command, which takes
-# a file list as its last argument.
+# a file list as its last argument, and CELL_MODELS the command that writes
+# cell models to its first argument from the Liberty files after it.
 set -e
 work=$1
 here=$(cd "$(dirname "$0")" && pwd)
@@ -11,6 +12,10 @@ platform=${PLATFORM_DIR:-$root/build/platform/asap7}
 
 if [ -z "$SIMULATE" ]; then
     echo "FAIL four_state: SIMULATE is not set"
+    exit 1
+fi
+if [ -z "$CELL_MODELS" ]; then
+    echo "FAIL four_state: CELL_MODELS is not set"
     exit 1
 fi
 if [ $# -lt 1 ]; then
@@ -28,21 +33,14 @@ mkdir -p "$work"
 work=$(cd "$work" && pwd)
 
 # cell models from the slow Liberty
-# Liberty gives the clock gates no function, so they are dropped there and
-# modelled here: the enable is latched while the clock is low.
+# Liberty gives the clock gates no function, so they get no model there and
+# are modelled here: the enable is latched while the clock is low.
 libraries=$(ls "$platform"/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib* 2>/dev/null || true)
 if [ -z "$libraries" ]; then
     echo "FAIL four_state: no Liberty under $platform"
     exit 1
 fi
-{
-    for liberty in $libraries; do
-        echo "read_liberty -ignore_miss_func $liberty"
-    done
-    echo "delete ICG*"
-    echo "write_verilog -noattr $work/cells.v"
-} > "$work/cells.ys"
-TMPDIR=/tmp yosys -q -s "$work/cells.ys" > "$work/cells.log" 2>&1 || { tail -5 "$work/cells.log"; exit 1; }
+$CELL_MODELS "$work/cells.v" $libraries > "$work/cells.log" 2>&1 || { tail -5 "$work/cells.log"; exit 1; }
 for gate in $(zcat -f $libraries | grep -oE 'cell\s*\(\s*"?ICG\w+' | sed -E 's/.*\(\s*"?//' | sort -u); do
     cat <<MODEL
 module $gate (output logic GCLK, input logic ENA, input logic SE, input logic CLK);

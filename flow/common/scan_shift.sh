@@ -1,9 +1,9 @@
 #!/bin/sh
-# usage: VERILATE=COMMAND scan_shift.sh NETLIST TESTBENCH PLATFORM_DIR WORK_DIR [BLOCK_NETLIST...]
+# usage: VERILATE=COMMAND CELL_MODELS=COMMAND THREADS=N scan_shift.sh NETLIST TESTBENCH PLATFORM_DIR WORK_DIR [BLOCK_NETLIST...]
 # Builds the netlist, and the netlists of the hardened blocks that it
-# instantiates, with cell models from the slow Liberty and runs the scan
-# shift testbench, compiled by COMMAND with Verilator's options. Fails on
-# any broken or short chain.
+# instantiates, with cell models that CELL_MODELS writes from the slow
+# Liberty and runs the scan shift testbench, compiled by VERILATE with
+# Verilator's options. Fails on any broken or short chain.
 set -e
 netlist=$(realpath "$1")
 testbench=$(realpath "$2")
@@ -23,13 +23,8 @@ cd "$work"
 # Liberty gives no function for the clock gates, so each clock gate of the
 # netlist gets a model written here: the enable is latched while the clock
 # is low, with the test enable beside it.
-{
-    for liberty in "$platform"/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*; do
-        echo "read_liberty -ignore_miss_func $liberty"
-    done
-    echo "write_verilog -noattr cells.v"
-} > cells.ys
-TMPDIR=/tmp yosys -q -s cells.ys
+${CELL_MODELS:?no cell model writer given} cells.v "$platform"/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib* \
+    > cells.log 2>&1 || { tail -5 cells.log; exit 1; }
 for gate in $(cat "$netlist" $blocks | grep -oE '^\s*ICG\w+_ASAP7_75t_\w+' | sort -u); do
     cat <<MODEL
 module $gate (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
@@ -54,7 +49,7 @@ for block in $blocks; do
     flops=$((flops + copies * block_flops))
 done
 
-${VERILATE:?no simulator given} --binary --timing -O2 -j 8 --top-module scan_shift_tb \
+${VERILATE:?no simulator given} --binary --timing -O2 -j "${THREADS:-4}" --top-module scan_shift_tb \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
     --x-initial unique --x-assign unique -DFLOPS="$flops" -DSYNC_FLOPS="$sync_flops" \
     cells.v clock_gates.sv "$root/macros/fakeregfile_64x64.sv" $blocks "$netlist" "$testbench" \

@@ -8,10 +8,10 @@ FIGURES_DIR := $(BUILD)/figures
 FIGURE_CORNERS := slow fast
 FIGURE_MODES := func shift
 
-.PHONY: figures four-state four-state-rtl four-state-netlist vt-share flat-timing clock-tree \
+.PHONY: targets figures four-state four-state-rtl four-state-netlist vt-share flat-timing clock-tree \
 	figures-trial figures-cases
 
-figures: four-state vt-share flat-timing clock-tree
+figures: four-state vt-share flat-timing clock-tree targets
 
 # four-state simulation from an all-unknown start
 FOUR_STATE_NETLISTS ?= $(BUILD)/engine/synth.v $(BUILD)/slice/synth.v
@@ -32,6 +32,16 @@ VT_SHARE_ENGINE ?= $(BUILD)/engine/final.def
 
 vt-share:
 	tclsh $(ROOT)/scripts/vt_share.tcl $(VT_SHARE_SLICE) $(VT_SHARE_ENGINE)
+
+# floorplan, utilization, channel and scan targets of the routed levels
+targets: $(foreach level,slice engine,targets-$(level))
+targets-%: $(PLATFORM_DONE)
+	@mkdir -p $(FIGURES_DIR)
+	@CHECK_LEVEL=$* CHECK_DEF=$(BUILD)/$*/final.def CHECK_STITCHED=1 \
+		$(LAYOUT_SCRIPT) $(ROOT)/scripts/check_targets.tcl > $(FIGURES_DIR)/targets_$*.log 2>&1; \
+	status=$$?; \
+	grep -E '^(pass|fail|FAIL)' $(FIGURES_DIR)/targets_$*.log; \
+	[ $$status = 0 ] || { tail -3 $(FIGURES_DIR)/targets_$*.log; exit 1; }
 
 # flat engine in each mode and corner
 # Parasitics come from sign-off's extraction of each level, else from the

@@ -149,18 +149,28 @@ dict for {name shapes} $pins {
         }
     }
 }
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-        continue
-    }
-    foreach shape [[$net getWire] getShapes] {
-        set layer [$shape getTechLayer]
-        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
-            lappend high "net [$net getName] on [$layer getName]"
-            break
+# routed signal wires, read from the DEF's NETS section
+set def_handle [open $def_file r]
+set in_nets 0
+set net_name ""
+while {[gets $def_handle line] >= 0} {
+    if {[regexp {^NETS\s} $line]} {
+        set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+        break
+    } elseif {$in_nets} {
+        regexp {^\s*-\s+(\S+)} $line -> net_name
+        foreach {token layer_name} [regexp -all -inline {(?:ROUTED|NEW)\s+(M\d+|Pad)\M} $line] {
+            set layer [$tech findLayer $layer_name]
+            if {$layer eq "NULL"} {
+                verdict 0 signal_layers "unknown layer $layer_name in the DEF's nets"
+            } elseif {[$layer getRoutingLevel] > $top_level && [lsearch $high "net $net_name *"] < 0} {
+                lappend high "net $net_name on $layer_name"
+            }
         }
     }
 }
+close $def_handle
 verdict [expr {![llength $high]}] signal_layers \
     "[llength $high] pins or nets above $top_layer [lrange $high 0 4]"
 

@@ -9,9 +9,9 @@ FIGURE_CORNERS := slow fast
 FIGURE_MODES := func shift
 
 .PHONY: figures four-state four-state-rtl four-state-netlist vt-share flat-timing clock-tree \
-	figures-trial figures-cases
+	cell-classes figures-trial figures-cases
 
-figures: four-state vt-share flat-timing clock-tree
+figures: four-state vt-share flat-timing clock-tree cell-classes
 
 # four-state simulation from an all-unknown start
 FOUR_STATE_NETLISTS ?= $(BUILD)/engine/synth.v $(BUILD)/slice/synth.v
@@ -42,7 +42,8 @@ FLAT_SLICE_NETLIST ?= $(BUILD)/slice/final.v
 spef_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,$(1)))
 flat_spef = $(firstword $(wildcard $(BUILD)/signoff/$(1)/parasitics/$(call spef_corner,$(2)).spef) \
 	$(wildcard $(BUILD)/flow_$(1)/results/asap7/$(1)/base/6_final.spef) missing-$(1)-$(2).spef)
-flat_inputs = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+# FLAT_SDC_func or FLAT_SDC_shift takes another copy of a mode's constraints
+flat_inputs = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(FLAT_SDC_$(1)) \
 	FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
 	FLAT_ENGINE_SPEF=$(or $(FLAT_ENGINE_SPEF),$(call flat_spef,engine,$(2))) \
 	FLAT_SLICE_SPEF=$(or $(FLAT_SLICE_SPEF),$(call flat_spef,slice,$(2)))
@@ -57,7 +58,7 @@ define flat_run
 	@mkdir -p $(FIGURES_DIR)
 	@$(call flat_inputs,$(2),$(3)) $(FLAT_TIMER) $(ROOT)/scripts/$(1).tcl > $(FIGURES_DIR)/$(4).log 2>&1; \
 	status=$$?; \
-	grep -E '^(FIGURE|PASS|FAIL|parasitics:|[0-9]+ sinks|latest|earliest)' $(FIGURES_DIR)/$(4).log; \
+	grep -E '^(FIGURE|PASS|FAIL|PATH|scan enable|parasitics:|[0-9]+ sinks|latest|earliest)' $(FIGURES_DIR)/$(4).log; \
 	if [ $$status != 0 ]; then \
 		grep -q '^FAIL' $(FIGURES_DIR)/$(4).log || tail -5 $(FIGURES_DIR)/$(4).log; \
 		echo "see $(FIGURES_DIR)/$(4).log"; \
@@ -72,6 +73,17 @@ flat-timing-%: $(PLATFORM_DONE)
 clock-tree: $(foreach corner,$(FIGURE_CORNERS),clock-tree-$(corner))
 clock-tree-%: $(PLATFORM_DONE)
 	$(call flat_run,clock_tree,func,$*,clock_tree_$*)
+
+# cells added by the layout to each level's synthesized netlist
+CELL_CLASSES_LEVELS := engine slice
+
+cell-classes: $(foreach level,$(CELL_CLASSES_LEVELS),cell-classes-$(level))
+cell-classes-%:
+	@mkdir -p $(FIGURES_DIR)
+	@CLASSES_DATABASE=$(BUILD)/$*/final.odb CLASSES_NETLIST=$(BUILD)/$*/synth.v \
+		$(LAYOUT_SCRIPT) $(ROOT)/scripts/cell_classes.tcl > $(FIGURES_DIR)/cell_classes_$*.log 2>&1 \
+		|| { grep '^FAIL' $(FIGURES_DIR)/cell_classes_$*.log || tail -5 $(FIGURES_DIR)/cell_classes_$*.log; exit 1; }
+	@sed -n '/^class /,/^not counted: fillers/p;/^PASS/p' $(FIGURES_DIR)/cell_classes_$*.log
 
 # trial files from the engine's latest database
 # Netlist and parasitics estimated from placement stand in for the routed
@@ -107,4 +119,7 @@ figures-cases: $(PLATFORM_DONE)
 		FLAT_ENGINE_SPEF=$(ROOT)/tests/cases/flat_timing_one_net.spef \
 		$(LAYOUT_SCRIPT) $(ROOT)/scripts/clock_tree.tcl > $(FIGURES_DIR)/cases/clock_tree.log 2>&1
 	grep -q "^FAIL clock_tree: 0 slice instances" $(FIGURES_DIR)/cases/clock_tree.log
+	! CLASSES_DATABASE=$(BUILD)/slice/final.odb CLASSES_NETLIST=$(ROOT)/tests/cases/cell_classes_split_line.v \
+		$(LAYOUT_SCRIPT) $(ROOT)/scripts/cell_classes.tcl > $(FIGURES_DIR)/cases/cell_classes.log 2>&1
+	grep -q "^FAIL cell_classes: cannot parse line" $(FIGURES_DIR)/cases/cell_classes.log
 	@echo "every bad input was refused"

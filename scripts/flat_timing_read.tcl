@@ -24,6 +24,9 @@ if {![dict exists {slow SS fast FF} $corner]} {
     fail "unknown corner $corner"
 }
 set sdc $root/constraints/engine_$mode.sdc
+if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
+    set sdc $::env(FLAT_SDC)
+}
 if {![file readable $sdc]} {
     fail "no constraints for mode $mode ($sdc)"
 }

@@ -37,8 +37,9 @@ set libraries [lsort [glob -nocomplain $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t
 if {[llength $libraries] == 0} {
     fail "no $process Liberty under $::env(PLATFORM_DIR)"
 }
+# the later SIMPLE_RVT_FF release is passed over, as in the flow's lists
 foreach liberty $libraries {
-    if {[regexp {_(L|R|SL)VT_} $liberty]} {
+    if {[regexp {_(L|R|SL)VT_} $liberty] && ![regexp {_250407} $liberty]} {
         read_liberty $liberty
     }
 }

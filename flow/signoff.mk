@@ -3,6 +3,8 @@
 # slice and then on the engine, which needs the slice's passing run, and
 # then the project's own figures. It fails if any of them fails.
 SIGNOFF_JOBS ?= 8
+# --record renews runs/signoff.csv from the runs
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-slice signoff-engine
 
@@ -12,8 +14,8 @@ signoff: signoff-engine
 
 signoff-slice:
 	$(MAKE) --no-print-directory -j 1 slice-final slice-views slice-scan
-	$(SIGNOFF) run signoff/slice.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-engine: signoff-slice
 	$(MAKE) --no-print-directory -j 1 engine-final engine-scan engine-bumps
-	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

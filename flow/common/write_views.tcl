@@ -13,6 +13,14 @@ foreach liberty [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavor}_nldm_*.l
     }
 }
 read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+
+# views of the hardened blocks inside, at this corner
+if {[info exists ::env(VIEW_BLOCK_LIBERTY)]} {
+    foreach liberty $::env(VIEW_BLOCK_LIBERTY) {
+        read_liberty $liberty
+    }
+}
+
 read_db $::env(DATABASE)
 
 # constraints without drivers
@@ -30,10 +38,14 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_WORK)/view.sdc
 set_propagated_clock [all_clocks]
 
-# parasitics of the routed layout
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(VIEW_WORK)/view.spef
-read_spef $::env(VIEW_WORK)/view.spef
+# parasitics of the routed layout, sign-off's extraction where given
+if {[info exists ::env(VIEW_SPEF)]} {
+    read_spef $::env(VIEW_SPEF)
+} else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::env(VIEW_WORK)/view.spef
+    read_spef $::env(VIEW_WORK)/view.spef
+}
 
 # the clock source latency belongs to the level above
 set_clock_latency -source 0 [all_clocks]

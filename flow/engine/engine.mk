@@ -22,6 +22,11 @@ engine_BLOCK_NETLISTS = $(BUILD)/slice/final.v
 $(eval $(call level_rules,engine))
 $(eval $(call layout_rules,engine))
 
+# each of the engine's views reads the slice's view of its own corner
+ENGINE_VIEWS := $(foreach corner,slow typical fast,$(BUILD)/engine/lgu_engine_$(corner).lib)
+$(ENGINE_VIEWS): $(BUILD)/engine/lgu_engine_%.lib: $(BUILD)/slice/lgu_slice_%.lib
+$(ENGINE_VIEWS): private export VIEW_BLOCK_LIBERTY = $(BUILD)/slice/lgu_slice_$*.lib
+
 # synthesis reads the slice's timing view as a library cell
 $(KEYS)/engine_slice_views.key: FORCE
 	@$(STAMP) $@ "" $(SLICE_LIB_SLOW)

@@ -192,3 +192,4 @@ FORCE:
 include $(ROOT)/flow/ci.mk
 include $(ROOT)/flow/figures.mk
 include $(ROOT)/flow/signoff.mk
+include $(ROOT)/flow/handoff.mk

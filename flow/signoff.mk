@@ -15,5 +15,5 @@ signoff-slice:
 	$(SIGNOFF) run signoff/slice.toml -j $(SIGNOFF_JOBS)
 
 signoff-engine: signoff-slice
-	$(MAKE) --no-print-directory -j 1 engine-final engine-scan engine-bumps
+	$(MAKE) --no-print-directory -j 1 engine-final engine-scan engine-bumps pin-tables
 	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS)

@@ -18,6 +18,11 @@ lef = "build/slice/lgu_slice.lef"
 gds = "build/slice/final.gds"
 lib = { slow = "build/slice/lgu_slice_slow.lib", typical = "build/slice/lgu_slice_typical.lib", fast = "build/slice/lgu_slice_fast.lib" }
 
+# pin order for the vector unit and the west-edge sources, as written from the routed engine
+[[rebuilt]]
+committed = "doc/pins/engine_*.csv"
+built = "build/pins/engine_*.csv"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/engine_func.sdc"]

@@ -65,3 +65,110 @@ In the shift mode ``scan_en`` and ``test_mode`` are high, both clocks run
 at 100 MHz and ``rst_n`` is held high. The engine has 40 scan chains; the
 interface specification lists them. Every clock gate's test enable is
 ``scan_en``.
+
+Hand-off files
+--------------
+
+``make handoff`` writes the hand-off of each level to ``build/handoff/slice``
+and ``build/handoff/engine``. It takes the final databases, the GDS and the
+parasitics that sign-off judged, remakes none of them and stops where one is
+missing, so it is run after ``make signoff``. It ends with ``make
+check-views``. In the table, ``TOP`` is ``lgu_slice`` or ``lgu_engine`` and
+``LEVEL`` is ``slice`` or ``engine``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - File
+     - Contents
+     - How to read it
+   * - ``TOP.gds``
+     - Layout. The engine's holds the eight slices merged.
+     - Top cell ``TOP``. The slice's via cells carry the prefix
+       ``lgu_slice_`` to keep them apart from the engine's own.
+   * - ``TOP.lef``
+     - Abstract with the outline, every signal pin with its layer, and
+       ``VDD`` and ``VSS`` on the top supply layer (the engine's M9 straps,
+       the slice's M6 straps). Every layer in use is an obstruction over
+       the whole block.
+     - After the kit's technology LEF.
+   * - ``TOP_slow.lib``, ``TOP_typical.lib``, ``TOP_fast.lib``
+     - Timing views at SS, TT and FF, each timed with sign-off's
+       parasitics of its corner.
+     - One view per corner in a timing session. The clock uncertainty and
+       the OCV derate of the clock-to-output arcs are left out, because
+       the chip's constraints add both. Setup and hold constraints include
+       the block's own 5% derate.
+   * - ``TOP.v``
+     - Routed netlist without taps, fillers and decaps. Tie cells stay.
+     - Simulation with the kit's cell models and timing. The engine's
+       instantiates ``lgu_slice``, which ``lgu_slice.v`` of the slice
+       gives.
+   * - ``TOP.pg.v``
+     - Routed netlist of every cell with its ``VDD`` and ``VSS``
+       connections.
+     - LVS at the chip.
+   * - ``TOP_SS.spef``, ``TOP_TT.spef``, ``TOP_FF.spef``
+     - Sign-off's extraction of the level's own nets.
+     - With ``TOP.v``. For flat timing of the engine, the slice's is read
+       once for each instance (``read_spef -path u_slice0`` and so on).
+       The three are equal, because the kit gives one set of extraction
+       rules.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_flow.sdc``
+     - Signed-off constraints of the functional and scan shift modes. The
+       functional file sources the flow's file beside it.
+     - Times in ps and loads in fF. The port delays count from the mean
+       clock arrival at the port registers (``at_mean_arrival``), which
+       the sign-off tool's SDC library provides.
+   * - ``engine_east.csv``, ``engine_west.csv``
+     - Signal pins of the engine's east edge (the result stream) and west
+       edge (weight, activation, AHB-Lite, resets, scan).
+     - One row per pin from south to north, with its layer and the centre
+       of its shape in um from the lower left corner. ``doc/pins`` keeps
+       the same tables, and sign-off holds them equal to the built ones.
+   * - ``MANIFEST.txt``
+     - Size and sha256 of every file and what it was made from, the commit
+       and whether the working tree was clean, and the name and verdict of
+       the level's sign-off run.
+     - Comma-separated after three comment lines.
+
+``make check-views`` compares the engine's SS and FF views with flat timing
+of the engine and its slices at every port of the weight, activation and
+result streams and of AHB-Lite. Both sides see a 20 ps input transition and
+a 5 fF load. A port whose view differs by more than 10 ps fails the
+check. The view's clock-to-output is taken with the chip's 5% derate on it.
+The worst port of each group on the signed-off layout gave these figures
+(ps), with setup and hold as the requirement at the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Setup at SS, flat / view
+     - Hold at FF, flat / view
+     - Clock to output, late at SS, flat / view
+     - Clock to output, early at FF, flat / view
+   * - Weight stream
+     - -102.5 / -106.4
+     - 207.7 / 207.7
+     - 676.6 / 667.8
+     - 327.5 / 323.4
+   * - Activation stream
+     - -56.9 / -57.0
+     - 202.6 / 202.6
+     - 670.0 / 664.2
+     - 322.3 / 319.6
+   * - Result stream
+     - -6.8 / -7.0
+     - 194.3 / 194.3
+     - 740.4 / 736.4
+     - 293.5 / 292.6
+   * - AHB-Lite
+     - 517.8 / 517.8
+     - 38.1 / 38.1
+     - 365.4 / 363.7
+     - 141.2 / 139.1
+
+The largest difference is the weight stream's ready output at SS, where the
+view is 8.8 ps early.

@@ -52,14 +52,14 @@ set_output_delay {*}$fabric -min 0 $fabric_outputs
 # scan enable from the tester
 # scan_en is left free, so that its tree to every scan flop and every clock gate's test enable
 # is timed. The tester launches it against either shift clock, and each register is timed
-# against the launch on its own clock. The pairings across the two asynchronous clocks are no
-# path of the tester, so they are cut before the crossing bound below would time them.
+# against the launch on its own clock. Across the two asynchronous clocks the tester's half
+# period and the tree must fit in one shift period, which binds ahead of the crossing bound.
 set_input_delay {*}$core -max $tester_budget [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$fabric -max $fabric_tester_budget -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
-set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency $hclk_period -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # Every crossing goes through a two-flop synchronizer or is the holding register, which the
 # synchronized request qualifies. Bound each wire to one functional core period, as in the

@@ -46,7 +46,8 @@ slice_RESETS := rst_n
 slice_SDC = $(firstword $(wildcard $(ROOT)/constraints/slice_flow.sdc) $(SLICE_STANDIN_SDC))
 slice_FLOORPLAN_FILES := $(addprefix $(ROOT)/flow/slice/,config.mk floorplan.tcl pins.tcl macros.tcl \
 	pdn.tcl store_vias.tcl check_taps.tcl) $(ROOT)/flow/common/scan_swap.tcl
-slice_PLACE_FILES := $(ROOT)/flow/slice/place.mk $(ROOT)/flow/common/scan_stitch.tcl
+slice_PLACE_FILES := $(ROOT)/flow/slice/place.mk $(ROOT)/flow/common/scan_stitch.tcl \
+	$(ROOT)/flow/common/spare_cells.tcl
 slice_CTS_FILES := $(addprefix $(ROOT)/flow/slice/,cts.mk clock_tree_start.tcl clock_tree_repair.tcl)
 slice_ROUTE_FILES := $(ROOT)/flow/slice/route.mk
 # the slice's via cells are renamed, since the engine's GDS merges them

@@ -189,12 +189,16 @@ proc keepout_intruders {halo_x halo_y} {
 }
 
 # scan flops
-# Synchronizer stages that the flow keeps plain are the only flops off the chains.
+# Synchronizer stages that the flow keeps plain and the spare flops are the
+# only flops off the chains.
 set exclude [setting SCAN_EXCLUDE]
 set plain {}
 set scan_flops {}
 foreach cell $cells {
     set master [[$cell getMaster] getName]
+    if {[string match spare_* [$cell getName]]} {
+        continue
+    }
     if {[regexp {^SDF} $master]} {
         lappend scan_flops $cell
     } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {

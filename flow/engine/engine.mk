@@ -13,7 +13,8 @@ engine_SDC = $(firstword $(wildcard $(ROOT)/constraints/engine_flow.sdc) $(ENGIN
 engine_FLOORPLAN_FILES := $(addprefix $(ROOT)/flow/engine/,config.mk geometry.tcl outline.tcl layer_rc.tcl \
 	pins.tcl slices.tcl tapcell.tcl regions.tcl pdn.tcl) $(ROOT)/flow/common/scan_swap.tcl \
 	$(SLICE_LEF) $(SLICE_LIB_SLOW)
-engine_PLACE_FILES := $(ROOT)/flow/engine/config.mk $(ROOT)/flow/common/scan_stitch.tcl
+engine_PLACE_FILES := $(ROOT)/flow/engine/config.mk $(ROOT)/flow/common/scan_stitch.tcl \
+	$(ROOT)/flow/common/spare_cells.tcl
 engine_CTS_FILES := $(addprefix $(ROOT)/flow/engine/,cts.mk clock_tree_start.tcl clock_tree_repair.tcl)
 engine_ROUTE_FILES := $(addprefix $(ROOT)/flow/engine/,route.mk global_route.tcl)
 engine_BLOCK_LIBERTY = $(SLICE_LIB_SLOW)

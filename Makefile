@@ -50,6 +50,7 @@ slice_PLACE_FILES := $(ROOT)/flow/slice/place.mk $(ROOT)/flow/common/scan_stitch
 	$(ROOT)/flow/common/spare_cells.tcl
 slice_CTS_FILES := $(addprefix $(ROOT)/flow/slice/,cts.mk clock_tree_start.tcl clock_tree_repair.tcl)
 slice_ROUTE_FILES := $(ROOT)/flow/slice/route.mk
+slice_ECO_FILES := $(ROOT)/flow/slice/cts.mk $(ROOT)/flow/slice/route.mk
 # the slice's via cells are renamed, since the engine's GDS merges them
 slice_GDS_PREFIX := lgu_slice_
 
@@ -103,6 +104,10 @@ $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(1)-place: $(BUILD)/$(1)/place.def
 endef
 
+# flow settings that the post-route ECO reads
+ECO_SETTINGS := SLOW_LIB_FILES FAST_LIB_FILES FILL_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+	RCX_RULES DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PRE_GLOBAL_ROUTE_TCL
+
 # later stages of a hardened level
 # $(call layout_rules,LEVEL) gives build/LEVEL/cts.odb, route.odb, the final
 # database, DEF, netlist and GDS, and the abstract and timing views.
@@ -121,7 +126,25 @@ $(BUILD)/$(1)/route.odb: $(KEYS)/$(1)_route.key $(BUILD)/$(1)/cts.odb
 	$$($(1)_ORFS) do-route
 	cp $$($(1)_RESULTS)/5_route.odb $$@
 
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/route.odb
+# post-route ECO
+# The ECO reads the level's own flow settings, and its database goes to
+# the final stage as 5_route.odb. The router's own result stays in
+# 5_3_fillcell.odb and route.odb.
+$(KEYS)/$(1)_eco.key: FORCE $(BUILD)/$(1)/route.odb
+	@$(STAMP) $$@ "" $(BUILD)/$(1)/route.odb $(ROOT)/flow/common/eco.tcl $$($(1)_ECO_FILES)
+
+$(BUILD)/$(1)/eco.odb: $(KEYS)/$(1)_eco.key $(BUILD)/$(1)/route.odb
+	$$($(1)_ORFS) $$(addprefix print-,$(ECO_SETTINGS)) \
+		| sed -n 's/^\([A-Z_]*\): \(.*\)$$$$/set ::env(\1) {\2}/p' > $(BUILD)/$(1)/eco_settings.tcl
+	DATABASE=$(BUILD)/$(1)/route.odb SDC=$$($(1)_RESULTS)/5_route.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	ECO_SETTINGS=$(BUILD)/$(1)/eco_settings.tcl ECO_DATABASE=$$@.new \
+		$(LAYOUT_SCRIPT) $(ROOT)/flow/common/eco.tcl > $(BUILD)/$(1)/eco.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/eco.log; exit 1; }
+	@grep -h 'FLW-099[2-8]' $(BUILD)/$(1)/eco.log
+	mv $$@.new $$@
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/eco.odb
+	cp $(BUILD)/$(1)/eco.odb $$($(1)_RESULTS)/5_route.odb
 	$$($(1)_ORFS) do-finish
 	cp $$($(1)_RESULTS)/6_final.def $(BUILD)/$(1)/final.def
 	cp $$($(1)_RESULTS)/6_final.v $(BUILD)/$(1)/final.v
@@ -149,9 +172,10 @@ $(BUILD)/$(1)/scan_shift.log: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/scan_s
 		|| { tail -20 $$@.new; exit 1; }
 	mv $$@.new $$@
 
-.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-views $(1)-scan
+.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-views $(1)-scan
 $(1)-cts: $(BUILD)/$(1)/cts.odb
 $(1)-route: $(BUILD)/$(1)/route.odb
+$(1)-eco: $(BUILD)/$(1)/eco.odb
 $(1)-final: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds
 $(1)-views: $(BUILD)/$(1)/$$($(1)_TOP).lef $(foreach corner,slow typical fast,$(BUILD)/$(1)/$$($(1)_TOP)_$(corner).lib)
 $(1)-scan: $(BUILD)/$(1)/scan_shift.log

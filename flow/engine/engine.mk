@@ -17,6 +17,7 @@ engine_PLACE_FILES := $(ROOT)/flow/engine/config.mk $(ROOT)/flow/common/scan_sti
 	$(ROOT)/flow/common/spare_cells.tcl
 engine_CTS_FILES := $(addprefix $(ROOT)/flow/engine/,cts.mk clock_tree_start.tcl clock_tree_repair.tcl)
 engine_ROUTE_FILES := $(addprefix $(ROOT)/flow/engine/,route.mk global_route.tcl)
+engine_ECO_FILES := $(addprefix $(ROOT)/flow/engine/,config.mk cts.mk route.mk global_route.tcl)
 engine_BLOCK_LIBERTY = $(SLICE_LIB_SLOW)
 engine_BLOCK_NETLISTS = $(BUILD)/slice/final.v
 

@@ -82,6 +82,43 @@ set masters_before [cell_masters $block]
 set nets_before [net_contents $block]
 global_route -start_incremental
 
+# port buffers
+# Setup repair after global routing can take out a port's buffer together
+# with a hold buffer ahead of it, so every port whose net meets logic gets
+# a buffer again. Ports tied to a constant keep their tie cell.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    set logic {}
+    set tied 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[regexp {^TIE} [$master getName]]} {
+            set tied 1
+        } elseif {![$master isBlock] && ![regexp {^(BUF|HB)} [$master getName]]} {
+            lappend logic [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    if {$tied || ![llength $logic]} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    if {[$bterm getIoType] eq "INPUT"} {
+        insert_buffer -buffer_cell $::env(PORT_BUFFER) -load_pins $logic -location $location \
+            -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+    } else {
+        insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] -location $location \
+            -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+    }
+    utl::info FLW 994 "[$bterm getName] buffered again"
+    incr port_buffers
+}
+
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_cell_moves
 # Hold is repaired only where it misses the margin. The padding of ends

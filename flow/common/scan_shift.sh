@@ -42,14 +42,18 @@ done > clock_gates.sv
 
 # every flop of the netlist and of each block copy, scan or not
 # Synchronizer stages are counted apart, because they stay off the chains.
+# Spare flops stay off the chains too and are not counted.
 flop_pattern='^\s*(SDF|DFF)\w+_ASAP7_75t_\w+\s'
-flops=$(grep -cE "$flop_pattern" "$netlist" || true)
+count_flops() {
+    grep -E "$flop_pattern" "$1" | grep -cvE '\sspare_[0-9]+_' || true
+}
+flops=$(count_flops "$netlist")
 sync_flops=$(grep -E "$flop_pattern" "$netlist" | grep -cE '_sync\.(first_stage|data_out)' || true)
 echo "netlist $netlist: $flops flops, $sync_flops in synchronizers"
 for block in $blocks; do
     module=$(sed -nE 's/^\s*module\s+(\w+).*/\1/p' "$block" | tail -1)
     copies=$(grep -cE "^\s*$module\s" "$netlist" || true)
-    block_flops=$(grep -cE "$flop_pattern" "$block" || true)
+    block_flops=$(count_flops "$block")
     echo "block $module: $copies copies of $block_flops flops"
     flops=$((flops + copies * block_flops))
 done

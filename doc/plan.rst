@@ -315,6 +315,67 @@ The longest path, about 350 um of wide trunk with its buffers, takes about
 clock pins on the register tree, adds at most 250 ps, which keeps the
 insertion delay at every flop and macro clock pin within the 600 ps limit.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only changes after hand-off. A
+group holds one each of NAND2x1, NOR2x1, INVx2, BUFx2, AOI21x1, OAI21x1
+and SDFHx1, all RVT, and a TIELOx1 that ties every input of the group
+low. The outputs are left open. The groups are placed after global
+placement and before legalization, at the points of a square grid over the
+rows that are clear of macros, slices and blockages. In the engine a group
+that falls inside a unit guide joins that guide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - spare cells
+     - grid pitch
+     - share of the level's instances
+   * - slice
+     - 15
+     - 120
+     - 17.7 um
+     - 1.0% of 11,900
+   * - engine top
+     - 48
+     - 384
+     - 18.1 um
+     - 1.0% of 38,800
+
+The shares are of the routed instances other than spare cells, taps and
+fillers, the engine's without the slices' contents.
+
+The gates, the tie cells and the tie nets are dont_touch, so timing repair
+and the ECO leave them as placed. The flops are not, because the tree
+builder stops on a dont_touch register. With their clock tied low they get
+no tree, and they stay off the scan chains. Every spare cell is named
+``spare_<group>_<kind>`` (``spare_3_nand2``), and spare cells are kept out
+of the instance counts that are compared with the specification's
+estimates.
+
+Post-route ECO
+--------------
+
+After detailed routing each level passes through an ECO stage
+(``flow/common/eco.tcl``) before the final database is written. The routed
+wires are extracted and timed at the SS and FF corners, the engine with the
+slice's own view of each corner. The fillers are taken out first. A port
+whose net meets logic without a buffer gets one again, because setup repair
+after global routing can remove a port buffer together with a hold buffer
+ahead of it. Slew, capacitance, setup and hold are then repaired with the
+margins of the clock tree stage, hold only at endpoints that miss its
+margin. New and resized cells are legalized with every other cell locked,
+the nets whose pins or cells changed lose their wires and are routed again
+by an incremental global route and detailed routing, and the fillers are
+put back. The log gives the worst setup and hold slack at each corner
+before and after, the cells inserted and resized, the nets rerouted and the
+router's violations, which must be zero. Where the repair finds nothing to
+mend, the stage says so and routes nothing again. The final database, DEF,
+netlist and GDS are written from its result.
+
 Clocks, resets and modes
 ------------------------
 

@@ -2,8 +2,10 @@ Integration notes
 =================
 
 The engine is delivered as a hard block with its GDS, LEF, Liberty views,
-netlist, parasitics and constraints. The die carries 32 copies. This
-document lists what the chip must provide around each copy.
+netlists, parasitics and constraints. The die carries 32 copies. This
+document lists what the chip must provide around each copy and what the
+block's sign-off covers. Figures name the run that measured them; the run
+records are in ``runs/``.
 
 Clocks
 ------
@@ -17,10 +19,24 @@ The port budgets (500 ps on the weight stream, 450 ps on the activation
 stream, 400 ps on the result stream and 1.25 ns on AHB-Lite) count from the
 mean clock arrival at the engine's port registers, not from the clock pin.
 The neighbours' registers that launch into and capture from these ports
-must therefore be clocked at that same arrival time, within the port skew
-that the block meets (5% of the period or 30 ps). The arrival is given by
-the block's Liberty view at each corner as the clock latency of its port
-arcs.
+must be clocked at that same arrival time. The tolerance is the port skew
+that sign-off allows, 5% of the period (45.5 ps on ``clk``, 125 ps on
+``hclk``), less the skew that the block itself uses. The arrivals below
+are the mean over the port registers, from the clock pin, in sign-off's
+timing of @RUN_ENGINE@; the engine's own skew among them is given beside.
+
+.. list-table:: Clock arrival at the port registers
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` arrival
+     - ``clk`` port skew
+     - ``hclk`` arrival
+     - ``hclk`` port skew
+@ARRIVAL_ROWS@
+
+The Liberty views give the same arrival as the clock latency of their port
+arcs, at their own corner.
 
 Resets
 ------
@@ -29,8 +45,10 @@ Resets
 synchronized inside. It must stay low for at least 4 clk cycles. ``hresetn``
 must be released on an hclk edge, as AHB-Lite requires, and stay low for at
 least 2 hclk cycles. At power-up both must be low together for at least
-6 hclk cycles (15 ns). The interface specification gives what each reset
-does.
+6 hclk cycles (15 ns), so that the core's reset has acted and its values
+have passed the synchronizers before ``hresetn`` rises. After either reset,
+software reads STATUS until PENDING is 0 before it writes START. The
+interface specification gives what each reset does.
 
 Streams
 -------
@@ -43,7 +61,11 @@ a beat is taken only at an edge where valid and ready are both high.
 The result stream's pins are on the east edge in this order, south to
 north: ``res_valid``, ``res_ready``, then ``res_data[0]`` to
 ``res_data[255]``. The vector unit's input pins should be placed in the
-same order, so that the bus is routed without crossings.
+same order, so that the bus is routed without crossings. ``doc/pins`` gives
+the layer and position of every east and west edge pin
+(``engine_east.csv``, ``engine_west.csv``). Both tables are generated from
+the final DEF by ``scripts/pin_table.py``, and sign-off holds them equal to
+the built layout.
 
 Power
 -----
@@ -53,18 +75,93 @@ VSS each on a 40 um square grid, offset from each other by 20 um, each a
 16 um pad on the M9 straps under it. Measured from the engine's lower left
 corner, VDD bumps are centred at (30, 30) um and VSS bumps at (10, 10) um,
 each plus multiples of 40 um, which puts each pad over two M9 straps of
-its own net. The static IR-drop limit of 3% per
-rail is shared between the levels: 1% inside the slice and 2% for the
-engine grid down to the slice pins and the top's cells. The chip's own
-grid down to the bumps is outside that budget.
+its own net. An engine holds 50 bumps of each net.
+
+On the workload bench run (``+test=workload``: one tile of K = 1,024 with
+all eight tokens and their adapters enabled), sign-off measured @POWER_ENGINE@ mW for
+the engine at TT, of which each slice counts @POWER_SLICE@ mW
+(@RUN_ENGINE@, @RUN_SLICE@). At 0.7 V that is @CURRENT@ mA for the engine,
+or @CURRENT_BUMP@ mA on each of its 50 VDD bumps if they share it evenly.
+The macros' power rests on their typical-only view, so these figures are
+estimates.
+
+The static IR-drop limit of 3% per rail is shared between the levels: 1%
+inside the slice and 2% for the engine grid down to the slice pins and the
+top's cells. Sign-off measured @IR_SLICE@ in the slice and @IR_ENGINE@ in
+the engine (VDD and VSS). The chip's own grid down to the bumps is outside
+that budget.
 
 Test
 ----
 
 In the shift mode ``scan_en`` and ``test_mode`` are high, both clocks run
-at 100 MHz and ``rst_n`` is held high. The engine has 40 scan chains; the
-interface specification lists them. Every clock gate's test enable is
-``scan_en``.
+at 100 MHz and ``rst_n`` is held high. ``test_mode`` routes the core reset
+past its synchronizer and must stay high for the whole test. ``scan_en`` is
+timed like any other input against half the shift period from the tester,
+on either clock. Every clock gate's test enable is ``scan_en``, so every
+register shifts while it is high. The scan flip-flops have only an inverted
+output, so a chain of L flip-flops inverts its data L times. Each chain is
+clocked by one clock.
+
+.. list-table:: Scan chains of the engine
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - clock
+     - length (flip-flops)
+   * - 0 to 31
+     - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - ``clk``
+     - @SLICE_CHAIN@ (chain 4s+c is chain c of slice s)
+   * - 32 to 38
+     - ``scan_in[38:32]``, ``scan_out[38:32]``
+     - ``clk``
+     - @TOP_CHAIN@
+   * - 39
+     - ``scan_in[39]``, ``scan_out[39]``
+     - ``hclk``
+     - @FABRIC_CHAIN@
+
+To shift, hold ``rst_n`` high, raise ``test_mode`` and ``scan_en``, and
+clock both clocks at up to 100 MHz. A capture cycle lowers ``scan_en`` for
+one clock edge with ``test_mode`` still high. Capture at the shift rate is
+timed in the shift mode, where ``scan_en`` is free. ``make engine-scan`` shifts
+random data through every chain of the routed netlists and checks each
+chain's length and inversion.
+
+Spare cells
+-----------
+
+@SPARE_TEXT@
+
+Not analysed or not signed off
+------------------------------
+
+Sign-off covers static timing at SS, TT and FF in the functional and shift
+modes, static IR drop, power on the workload, DRC on sampled windows,
+connectivity, equivalence and the testbench with its mutants. The following
+was not analysed or is not signed off:
+
+* Electromigration and current density. The kit's technology file gives no
+  current limits, so neither the grid nor signal wires were checked.
+* Crosstalk and noise. Timing uses coupled capacitance as ground
+  capacitance, and no signal-integrity analysis was run.
+* Dynamic IR drop. Only the static drop at the workload's average power was
+  measured.
+* LVS at transistor level. The kit has no LVS deck, so sign-off traces the
+  metal to each cell's pins and extracts no devices.
+* DRC outside the drawn windows. The deck runs on sampled windows of the
+  die: @DRC_COVERAGE@.
+* Antenna rules. The kit has none, and sign-off reports antenna as not
+  applicable for that reason.
+* Timing through the partial-sum store. The register file has only a
+  typical-corner view, which every corner reads with a 10% derate, so paths
+  through it are estimates.
+* The engine's sign-off timing reads the slice through its abstract and
+  timing views. Flat timing of both netlists (``make flat-timing``) checks
+  it, but only that project script times the slices' insides together with
+  the top.
 
 Hand-off files
 --------------

@@ -56,6 +56,48 @@ foreach iterm $::slice_macro_clocks {
     dict lappend macro_pins [[$iterm getInst] getName] $iterm
 }
 set store_buffer [[ord::get_db] findMaster $::env(STORE_CLOCK_BUFFER)]
+
+# supply straps over the rows
+# A store clock buffer draws more current than any cell near it. At the end
+# of a channel row its current would run several um along the rails to the
+# nearest strap, so it stands under the nearest VDD strap of its row instead.
+proc row_at {block x y} {
+    set best NULL
+    set best_distance 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$y < [$box yMin] || $y >= [$box yMax]} {
+            continue
+        }
+        set distance [expr {$x < [$box xMin] ? [$box xMin] - $x : ($x > [$box xMax] ? $x - [$box xMax] : 0)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $row
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+proc strap_near {block layer row x} {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach swire [[$block findNet VDD] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [$wire getTechLayer] ne $layer} {
+                continue
+            }
+            set strap_x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+            if {[$wire yMin] > $y || [$wire yMax] < $y || $strap_x < [$box xMin] || $strap_x > [$box xMax]} {
+                continue
+            }
+            if {$best eq "" || abs($strap_x - $x) < abs($best - $x)} {
+                set best $strap_x
+            }
+        }
+    }
+    return $best
+}
+set strap_layer [[[ord::get_db] getTech] findLayer M5]
 set index 0
 dict for {name pins} $macro_pins {
     lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
@@ -83,9 +125,15 @@ dict for {name pins} $macro_pins {
     foreach iterm $pins {
         $iterm connect $clock
     }
-    $buffer setLocation $pin_x $pin_y
+    set row [row_at $block $pin_x $pin_y]
+    set strap_x [expr {$row eq "NULL" ? "" : [strap_near $block $strap_layer $row $pin_x]}]
+    if {$strap_x eq ""} {
+        utl::error FLW 964 "no VDD strap over the row beside $name"
+    }
+    set buffer_x [expr {$strap_x - [$store_buffer getWidth] / 2}]
+    $buffer setLocation $buffer_x [[$row getBBox] yMin]
     $buffer setPlacementStatus PLACED
-    utl::info FLW 963 "$name clocked by [$buffer getName] from [$feed getName]"
+    utl::info FLW 963 "$name clocked by [$buffer getName] from [$feed getName], under the strap at [expr {double($strap_x) / [$block getDefUnits]}] um"
     incr index
 }
 detailed_placement

@@ -60,12 +60,14 @@ if {[$block getName] ne $module} {
 # classes by instance name, then by master
 # Names are those the flow's stages give their cells. The first match wins.
 set name_classes {
+    {spare cells}                 {spare_*}
     {clock tree buffers}          {clkbuf_* clock_* store_clock_buffer_*}
     {design repair, slew and load} {load_slew*}
     {design repair, wire length}  {max_length* wire*}
     {design repair, capacitance}  {max_cap*}
     {setup repair, rebuffers}     {rebuffer* split*}
     {setup repair, clones}        {clone* gate_clone*}
+    {setup repair, remapped gates} {remap*}
     {hold buffers}                {hold*}
     {port buffers}                {input* output*}
     {scan port buffers}           {scan_in_buffer_* scan_out_buffer_*}

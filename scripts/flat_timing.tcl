@@ -57,7 +57,15 @@ proc report_path_end {title delay path_end} {
     with_output_to_variable text {
         report_checks -path_delay $delay -from $from -to $end_pin -digits 1
     }
-    if {![regexp -line {^\s*(-?[\d.]+)\s+slack} $text -> reported]} {
+    # A port with delays on two clocks gives one path per path group, and the
+    # search's path is the worst of them.
+    set reported ""
+    foreach {line value} [regexp -all -inline -line {^\s*(-?[\d.]+)\s+slack} $text] {
+        if {$reported eq "" || $value < $reported} {
+            set reported $value
+        }
+    }
+    if {$reported eq ""} {
         fail "no slack in the report of $title ($start to $end)"
     }
     if {abs($reported - $slack) > 0.1} {
@@ -218,7 +226,11 @@ if {$mode eq "shift"} {
     foreach pattern {SDFH* SDFL* ICGx*} {
         set cells [get_cells -hierarchical -quiet -filter "ref_name =~ $pattern"]
         lappend enable_cells $pattern [llength $cells]
+        # spare flops have every input tied and no clock
         foreach cell $cells {
+            if {[string match spare_* [get_property $cell name]]} {
+                continue
+            }
             lappend enables {*}[get_pins -of_objects $cell -filter "lib_pin_name == SE"]
         }
     }

@@ -158,3 +158,68 @@ Second review
      - BUSY is a run count in the register block, set when START is
        accepted and cleared by the completion of that run.
      - Bench run ``registers`` (STATUS read right after START).
+
+Block review
+------------
+
+The routed block was reviewed once more before its release. The findings
+concern what sign-off checks and what the records show, not the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - R-1
+     - Both sign-off modes held ``scan_en`` by case analysis, so its tree
+       to about 28,000 scan-enable and clock-gate test-enable pins was timed
+       only in the flow, never at sign-off.
+     - high
+     - The shift mode leaves ``scan_en`` free, with the tester's half
+       period as its budget on each shift clock. Its paths across the two
+       clocks are bounded to one shift period.
+     - Sign-off timing of the shift mode, and the flat timing log, which
+       times all 28,063 such pins (in engine-17 setup +4,121 ps at SS and hold +36.9 ps at FF).
+   * - R-2
+     - Figures that rest on the register file's typical-only view or on
+       the slice's abstract and timing views were not marked as estimates.
+     - medium
+     - The README and the documents mark them.
+     - README, integration notes.
+   * - R-3
+     - The run records gave no paths, and did not explain the cells that
+       the layout adds to the synthesized netlists.
+     - medium
+     - The flat timing names the worst setup and hold paths of each level
+       and mode with their stages, and ``make cell-classes`` breaks the
+       added cells into classes.
+     - Run records of the final sign-off.
+   * - R-4
+     - DRC ran on sampled windows, with no count of the windows drawn.
+     - medium
+     - Further ``--seed`` draws, counted by ``scripts/drc_windows.py``.
+     - The README lists the windows covered at each level.
+   * - R-5
+     - The top's unit benches and the gate-level cell models used open
+       tools directly, outside the tools' make include.
+     - low
+     - Both run through the make include with the team's simulator and
+       synthesis tool.
+     - ``make top-benches``, ``make engine-scan``, ``make four-state``.
+   * - R-6
+     - This document said that both plan reviews came before design work.
+     - low
+     - The introduction says that the second came while the design was
+       under way.
+     - This document.
+   * - R-7
+     - The flat hold margin at FF was +4.5 ps, and the path was not named.
+     - medium
+     - The path is a scan hop inside the top's weight buffer, with no cell
+       between two flops. It crosses no slice boundary, so the slices'
+       hold arcs do not decide it.
+     - Flat timing at FF in both modes (+4.3 ps in engine-17).

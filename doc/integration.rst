@@ -23,7 +23,7 @@ must be clocked at that same arrival time. The tolerance is the port skew
 that sign-off allows, 5% of the period (45.5 ps on ``clk``, 125 ps on
 ``hclk``), less the skew that the block itself uses. The arrivals below
 are the mean over the port registers, from the clock pin, in sign-off's
-timing of @RUN_ENGINE@; the engine's own skew among them is given beside.
+timing of engine-17; the engine's own skew among them is given beside.
 
 .. list-table:: Clock arrival at the port registers
    :header-rows: 1
@@ -33,7 +33,21 @@ timing of @RUN_ENGINE@; the engine's own skew among them is given beside.
      - ``clk`` port skew
      - ``hclk`` arrival
      - ``hclk`` port skew
-@ARRIVAL_ROWS@
+   * - SS
+     - 426 ps
+     - 17.9 ps
+     - 130 ps
+     - 1.9 ps
+   * - TT
+     - 318 ps
+     - 15.4 ps
+     - 90 ps
+     - 1.9 ps
+   * - FF
+     - 257 ps
+     - 13.9 ps
+     - 68 ps
+     - 2.2 ps
 
 The Liberty views give the same arrival as the clock latency of their port
 arcs, at their own corner.
@@ -78,16 +92,16 @@ each plus multiples of 40 um, which puts each pad over two M9 straps of
 its own net. An engine holds 50 bumps of each net.
 
 On the workload bench run (``+test=workload``: one tile of K = 1,024 with
-all eight tokens and their adapters enabled), sign-off measured @POWER_ENGINE@ mW for
-the engine at TT, of which each slice counts @POWER_SLICE@ mW
-(@RUN_ENGINE@, @RUN_SLICE@). At 0.7 V that is @CURRENT@ mA for the engine,
-or @CURRENT_BUMP@ mA on each of its 50 VDD bumps if they share it evenly.
+all eight tokens and their adapters enabled), sign-off measured 197.7 mW for
+the engine at TT, of which each slice counts 23.5 mW
+(engine-17, slice-14). At 0.7 V that is 282 mA for the engine,
+or 5.7 mA on each of its 50 VDD bumps if they share it evenly.
 The macros' power rests on their typical-only view, so these figures are
 estimates.
 
 The static IR-drop limit of 3% per rail is shared between the levels: 1%
 inside the slice and 2% for the engine grid down to the slice pins and the
-top's cells. Sign-off measured @IR_SLICE@ in the slice and @IR_ENGINE@ in
+top's cells. Sign-off measured 0.31% and 0.38% in the slice and 1.11% and 1.03% in
 the engine (VDD and VSS). The chip's own grid down to the bumps is outside
 that budget.
 
@@ -113,15 +127,15 @@ clocked by one clock.
    * - 0 to 31
      - ``scan_in[31:0]``, ``scan_out[31:0]``
      - ``clk``
-     - @SLICE_CHAIN@ (chain 4s+c is chain c of slice s)
+     - 592 each (chain 4s+c is chain c of slice s)
    * - 32 to 38
      - ``scan_in[38:32]``, ``scan_out[38:32]``
      - ``clk``
-     - @TOP_CHAIN@
+     - 1,162 each
    * - 39
      - ``scan_in[39]``, ``scan_out[39]``
      - ``hclk``
-     - @FABRIC_CHAIN@
+     - 285
 
 To shift, hold ``rst_n`` high, raise ``test_mode`` and ``scan_en``, and
 clock both clocks at up to 100 MHz. A capture cycle lowers ``scan_en`` for
@@ -133,7 +147,18 @@ chain's length and inversion.
 Spare cells
 -----------
 
-@SPARE_TEXT@
+Both levels carry spare cells for metal-only changes. Each group holds one
+NAND2x1, NOR2x1, INVx2, BUFx2, AOI21x1, OAI21x1 and SDFHx1 (all RVT) and a
+TIELOx1 that ties every input of the group low, the flop's clock included.
+The outputs are open. The slice has 15 groups (120 cells, 17.7 um grid), so
+the engine holds 120 groups inside its slices, and the top 48 groups (384
+cells, 18.1 um grid). Every spare cell is named ``spare_<group>_<kind>``,
+for instance ``spare_3_nand2`` or ``u_slice5/spare_12_sdfh``, so a query
+by name finds them in the netlists, the DEF and the GDS. A metal-only change
+disconnects the inputs it needs from the group's tie cell and routes them
+and the output on the metal layers; the cells themselves stay where they
+are. The spare flops are on no scan chain and their clock must be connected
+to a leaf of the tree, then timed, before they hold state.
 
 Not analysed or not signed off
 ------------------------------
@@ -152,7 +177,7 @@ was not analysed or is not signed off:
 * LVS at transistor level. The kit has no LVS deck, so sign-off traces the
   metal to each cell's pins and extracts no devices.
 * DRC outside the drawn windows. The deck runs on sampled windows of the
-  die: @DRC_COVERAGE@.
+  die: the README gives the windows covered at each level.
 * Antenna rules. The kit has none, and sign-off reports antenna as not
   applicable for that reason.
 * Timing through the partial-sum store. The register file has only a

@@ -30,3 +30,5 @@ engine-15,engine,75f16b8,GDS (whole sign-off: levels fails on the slice GDS's ti
 slice-13,slice,75f16b8,GDS (whole sign-off PASS; slice-12's layout),21.9,0,7.9,0,0,3757 (55%),slice-13.rst
 engine-16,engine,75f16b8,GDS (whole sign-off PASS),40.8,0,4.5,0,0,,engine-16.rst
 ci-02,both,75f16b8,CI from a fresh clone (pass),,,,,,,ci-02.rst
+slice-14,slice,75f16b8,GDS (whole sign-off PASS; spare cells and ECO stage),17.8,0,9.5,0,0,3777 (56%),slice-14.rst
+engine-17,engine,75f16b8,GDS (whole sign-off PASS; spare cells and ECO stage),41.1,0,4.2,0,0,,engine-17.rst

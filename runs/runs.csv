@@ -32,3 +32,4 @@ engine-16,engine,75f16b8,GDS (whole sign-off PASS),40.8,0,4.5,0,0,,engine-16.rst
 ci-02,both,75f16b8,CI from a fresh clone (pass),,,,,,,ci-02.rst
 slice-14,slice,75f16b8,GDS (whole sign-off PASS; spare cells and ECO stage),17.8,0,9.5,0,0,3777 (56%),slice-14.rst
 engine-17,engine,75f16b8,GDS (whole sign-off PASS; spare cells and ECO stage),41.1,0,4.2,0,0,,engine-17.rst
+ci-03,both,75f16b8,CI from a fresh clone (pass),,,,,,,ci-03.rst

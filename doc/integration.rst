@@ -260,8 +260,8 @@ of the engine and its slices at every port of the weight, activation and
 result streams and of AHB-Lite. Both sides see a 20 ps input transition and
 a 5 fF load. A port whose view differs by more than 10 ps fails the
 check. The view's clock-to-output is taken with the chip's 5% derate on it.
-The worst port of each group on the signed-off layout gave these figures
-(ps), with setup and hold as the requirement at the port.
+The worst port of each group of release 1.0 gave these figures (ps), with
+setup and hold as the requirement at the port.
 
 .. list-table::
    :header-rows: 1
@@ -272,25 +272,26 @@ The worst port of each group on the signed-off layout gave these figures
      - Clock to output, late at SS, flat / view
      - Clock to output, early at FF, flat / view
    * - Weight stream
-     - -102.5 / -106.4
-     - 207.7 / 207.7
-     - 676.6 / 667.8
-     - 327.5 / 323.4
+     - -102.8 / -102.8
+     - 203.2 / 203.2
+     - 678.5 / 679.0
+     - 329.7 / 329.5
    * - Activation stream
-     - -56.9 / -57.0
-     - 202.6 / 202.6
-     - 670.0 / 664.2
-     - 322.3 / 319.6
+     - -52.8 / -53.0
+     - 199.8 / 199.8
+     - 699.5 / 698.2
+     - 335.4 / 334.6
    * - Result stream
-     - -6.8 / -7.0
-     - 194.3 / 194.3
-     - 740.4 / 736.4
-     - 293.5 / 292.6
+     - -27.5 / -28.4
+     - 199.5 / 199.5
+     - 751.1 / 746.4
+     - 294.7 / 293.4
    * - AHB-Lite
-     - 517.8 / 517.8
-     - 38.1 / 38.1
-     - 365.4 / 363.7
-     - 141.2 / 139.1
+     - 554.7 / 554.7
+     - 34.2 / 34.2
+     - 365.3 / 364.5
+     - 141.4 / 140.8
 
-The largest difference is the weight stream's ready output at SS, where the
-view is 8.8 ps early.
+The largest difference over all 1,025 port figures of a corner is the
+result stream's clock-to-output at SS, where the view is 6.6 ps early
+(``res_data[9]``).

@@ -291,8 +291,9 @@ strap of each net every 8 um. The bumps are VDD and VSS each on a 40 um
 grid, VDD centred from (30, 30) um and VSS from (10, 10) um, and each
 16 um pad covers two M9 straps and crosses two M8 straps of its own net.
 
-Each slice draws 23.5 mW, or 33.6 mA, and the engine 198 mW in all, which
-is 2.4 W/mm2, so each bump feeds about 5.7 mA. A 1.6 um strap on M8 or M9
+On the workload each slice draws 23.5 mW, or 33.6 mA, and the engine
+198 mW in all (estimates, since the register file's power comes from its
+typical-only view), which is 2.4 W/mm2, so each bump feeds about 5.7 mA. A 1.6 um strap on M8 or M9
 has 0.25 ohm/um. A pad that lay 20 um along its M9 strap from the nearest
 M8 strap of its net would lose about 28 mV (4%) on that length alone, so
 every pad sits on crossings of its own net's M8 and M9 straps.

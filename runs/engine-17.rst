@@ -170,5 +170,15 @@ gather, which the flow repairs for the shift mode.
 DRC
 ---
 
-``scripts/drc_windows.py`` counts the windows that this run and the further
-draws took; the README gives the totals.
+The deck ran on 173 of 861 windows in this run. Two more draws on the same
+GDS (``signoff run signoff/engine.toml --only drc --seed N --out
+build/drc/engine-seedN`` for N = 2 and 3) passed with no judged marker:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4680 s
+   PASS  drc          3 of 3 items passed, 1090 s
+
+``scripts/drc_windows.py`` counts 291 of the 861 windows drawn in the three
+draws together (173, then 63 and 55 not drawn before). The release's GDS
+has the same geometry; it differs only in the time stamps of its headers.

@@ -225,3 +225,4 @@ include $(ROOT)/flow/ci.mk
 include $(ROOT)/flow/figures.mk
 include $(ROOT)/flow/signoff.mk
 include $(ROOT)/flow/handoff.mk
+include $(ROOT)/flow/eco.mk

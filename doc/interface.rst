@@ -210,10 +210,12 @@ Register map
 ------------
 
 The register block is an AHB-Lite slave with no wait states. Every register
-is 32 bits wide at a word-aligned offset. Only word accesses (``hsize`` = 2,
-``haddr[1:0]`` = 0) have an effect. A write of another size or alignment,
-and a write to an unmapped or read-only offset, is ignored. A read of an
-unmapped offset returns 0. ``hresp`` is always OKAY and ``hreadyout`` is
+is 32 bits wide at a word-aligned offset. In release 1.0 only word accesses
+(``hsize`` = 2, ``haddr[1:0]`` = 0) have an effect. Release 1.1 also takes
+byte writes to the token table, as described under "Byte writes to the
+token table" below, and is otherwise the same. A write of another size or
+alignment, and a write to an unmapped or read-only offset, is ignored. A
+read of an unmapped offset returns 0. ``hresp`` is always OKAY and ``hreadyout`` is
 always high, in reset too. ``hburst``, ``hprot`` and ``hmastlock`` are not
 used.
 
@@ -266,6 +268,25 @@ phase and is 0 outside a read data phase. A read returns the register
 block's own registers as they are after that edge, and the bits that come
 from the core (CORE_ACTIVE and the core's part of PENDING) as they were
 before it. Only word reads are defined.
+
+Byte writes to the token table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1, a byte write (``hsize`` = 0) to any of the offsets 0x10 to
+0x17 updates the entry of the one token that its address selects: token
+``haddr[1:0]`` for 0x10 to 0x13 and token 4 + ``haddr[1:0]`` for 0x14 to
+0x17. The entry takes bits 3:0 (adapter) and bit 7 (enable) of the byte lane
+that AHB-Lite uses for that address, ``hwdata[8*haddr[1:0] +: 8]``. The
+other seven entries keep their values. Like a word write, the byte write
+takes effect at the end of its data phase, so a read of TOKENS0 or TOKENS1
+in the next address phase returns the word with that one entry changed, and
+the core sees the new entry only from the next accepted START.
+
+Every other access keeps the release 1.0 rule. Halfword writes anywhere,
+and byte writes to every offset outside 0x10 to 0x17, are ignored. A byte
+write whose address phase is taken while ``hresetn`` is low has no effect,
+and one whose data phase meets ``hresetn`` low is lost in the reset of the
+table. Release 1.0 ignores every byte write, these included.
 
 Where two updates of one field meet at an edge, a START that clears
 TILES_DONE wins over a tile that ends, ABORTED set by a core reset wins over

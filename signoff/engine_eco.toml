@@ -1,0 +1,128 @@
+# release 1.1: the released engine with byte writes to the token table,
+# changed in metal on the top's spare cells
+include = ["signoff/engine.limits.toml", "signoff/engine_power.toml"]
+design = "designs/engine_eco.json"
+name = "engine_eco"
+
+[files]
+synth = "build/eco/engine/synth.v"
+def = "build/eco/engine/final.def"
+gds = "build/eco/engine/final.gds"
+
+# The change starts from release 1.0's routed engine, whose DEF make checks
+# against the checksum in the release record before the change is made.
+[frozen]
+start = "build/engine/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+except = []
+reason = "the spare flops that the change uses are joined to the register block's hclk leaf, so the tree gains their sinks"
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "build/platform/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "build/platform/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["build/eco/source/macros/fakeregfile_64x64.sv"]
+
+# the slice of release 1.0, unchanged
+[[macro]]
+name = "lgu_slice"
+lef = "build/slice/lgu_slice.lef"
+gds = "build/slice/final.gds"
+lib = { slow = "build/slice/lgu_slice_slow.lib", typical = "build/slice/lgu_slice_typical.lib", fast = "build/slice/lgu_slice_fast.lib" }
+
+[[rebuilt]]
+committed = "doc/pins/engine_*.csv"
+built = "build/eco/pins/engine_*.csv"
+
+# metal-only change: no cell added, removed or moved
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# setup at SS and hold at FF in both modes, as in release 1.0
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.0
+[[mode]]
+name = "func"
+sdc = ["constraints/engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/engine_shift.sdc"]
+
+# In the functional mode the scan ports keep the tester's share of the period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the top's chains are stitched by location after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp"]
+reason = "a slave without wait states that answers only OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "hmastlock", "htrans[0]"]
+reason = "AHB-Lite signals that a slave without wait states or protection does not use, and the bit that tells a sequential transfer from a non-sequential one"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[21]", "hwdata[22]", "hwdata[29]", "hwdata[30]"]
+reason = "bits that no register field of the register map holds"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req", "u_regs.reset_ack"]
+reason = "request and reset acknowledge of the START handshake, levels that a two-flop synchronizer takes into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_ctrl.ack", "u_core_ctrl.reset_flag", "u_core_ctrl.active", "u_core_ctrl.tile_toggle", "u_core_ctrl.done_toggle"]
+reason = "acknowledge, reset flag, running state and the tile and run toggles, levels that a two-flop synchronizer takes into hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_length", "u_regs.hold_tiles", "u_regs.hold_enable", "u_regs.hold_shift"]
+reason = "the holding register is loaded only while no request is pending, and the core copies it only on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the asynchronous core reset enters only the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode takes the core reset past its synchronizer, and the tester holds it high while shifting"

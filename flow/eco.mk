@@ -30,3 +30,21 @@ eco-source: $(ECO_SOURCE)/.done
 eco-top-benches: $(ECO_SOURCE)/.done
 	$(MAKE) --no-print-directory -C $(ROOT)/tests/top RTL=$(ECO_SOURCE)/rtl KIT=$(ECO_SOURCE)/tb/kit \
 		BENCHES=$(ECO_SOURCE)/tests/top BUILD=$(ECO_DIR)/top_tests
+
+# synthesis of the changed engine, the reference of the change's equivalence
+eco/engine_TOP := $(engine_TOP)
+eco/engine_RTL = $(sort $(wildcard $(ECO_SOURCE)/rtl/lib/*.sv) $(wildcard $(ECO_SOURCE)/rtl/top/*.sv))
+eco/engine_PARAMETERS := $(engine_PARAMETERS)
+eco/engine_RESETS := $(engine_RESETS)
+eco/engine_SDC = $(engine_SDC)
+
+$(KEYS)/eco_synth.key: FORCE $(ECO_SOURCE)/.done
+	@$(STAMP) $@ "$(eco/engine_TOP) $(DONT_USE) $(SLOW_LIBS) $(SLICE_LIB_SLOW)" \
+		$(ROOT)/tools/synth.tcl $(KEYS)/platform.key $(eco/engine_RTL) $(eco/engine_SDC) $(SLICE_LIB_SLOW)
+
+$(ECO_DIR)/engine/synth.v: SLOW_LIBS += $(SLICE_LIB_SLOW)
+$(ECO_DIR)/engine/synth.v: $(KEYS)/eco_synth.key $(PLATFORM_DONE)
+	$(call synthesize,eco/engine)
+
+.PHONY: eco-synth
+eco-synth: $(ECO_DIR)/engine/synth.v

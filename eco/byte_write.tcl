@@ -172,7 +172,8 @@ utl::info FLW 981 [format "register block: %d registers around (%.1f, %.1f) um" 
 
 # table muxes
 # Each table bit is D = hresetn & AO32(A1 ~word, A2 A3 q, B1 word, B2 hwdata).
-# A3 takes the token's byte select and B1 its write enable.
+# A1 and B1 take the token's own write enable, inverted and true, so that
+# the mux keeps the pins that it had in release 1.0.
 set muxes [dict create]
 for {set token 0} {$token < 8} {incr token} {
     set fields [lmap bit {0 1 2 3} {format {u_regs.adapter[%d][%d]$_DFF_P_} $token $bit}]
@@ -195,20 +196,24 @@ for {set token 0} {$token < 8} {incr token} {
     }
 }
 
-# the word enables of each half, inverted, from the muxes' A1 pins
+# the word enables of each half, true from the muxes' B1 pins and
+# inverted from their A1 pins
+set word_enable {}
 set word_enable_n {}
 foreach half {0 1} {
-    set sources {}
-    foreach token [list [expr {4 * $half}] [expr {4 * $half + 1}] [expr {4 * $half + 2}] [expr {4 * $half + 3}]] {
-        foreach mux [dict get $muxes $token] {
-            lappend sources [source_net [pin_net $mux A1]]
-        }
-    }
-    if {[llength [lsort -unique $sources]] != 1} {
-        fail "the table muxes of half $half take more than one word enable"
-    }
     set first [lindex [dict get $muxes [expr {4 * $half}]] 0]
-    lappend word_enable_n [usable_copy [buffered_copies [lindex $sources 0]] [center $first] "word enable $half"]
+    foreach pin {B1 A1} list_name {word_enable word_enable_n} {
+        set sources {}
+        foreach token [list [expr {4 * $half}] [expr {4 * $half + 1}] [expr {4 * $half + 2}] [expr {4 * $half + 3}]] {
+            foreach mux [dict get $muxes $token] {
+                lappend sources [source_net [pin_net $mux $pin]]
+            }
+        }
+        if {[llength [lsort -unique $sources]] != 1} {
+            fail "the table muxes of half $half take more than one net on $pin"
+        }
+        lappend $list_name [usable_copy [buffered_copies [lindex $sources 0]] [center $first] "$pin of half $half"]
+    }
 }
 
 # address phase terms, from the word write's own decode
@@ -344,44 +349,229 @@ dict for {group members} $groups {
 set near_groups [lmap entry [lsort -real -index 0 $near_groups] {lindex $entry 1}]
 utl::info FLW 982 "[llength $near_groups] spare groups within $::env(ECO_SPARE_REACH_UM) um: $near_groups"
 
-# logic of the change
-# gate: name function inputs. The byte flag's next state is
-# hresetn & taken & hwrite & hsize == 0 & (TOKENS0 | TOKENS1 selected), and
-# token t is written when its half's word write or its byte select is high.
-set gates {
-    byte_taken_n nand2 {taken size_20}
-    write_live nor2 {hwrite_n hresetn_n}
-    byte_size nor2 {byte_taken_n hsize1}
-    byte_write_n nand2 {write_live byte_size}
-    token_page_n nor2 {select_0 select_1}
-    byte_next nor2 {byte_write_n token_page_n}
-    lane_0 inv {lane_0_n}
-    lane_1 inv {lane_1_n}
-    lane_is_0 nor2 {lane_1 lane_0}
-    lane_is_1 nor2 {lane_1 lane_0_n}
-    lane_is_2 nor2 {lane_1_n lane_0}
-    lane_is_3 nor2 {lane_1_n lane_0_n}
-    index_0 inv {index_0_n}
-    half_0 nor2 {byte_n index_0}
-    half_1 nor2 {byte_n index_0_n}
+# places to aim at: the muxes of each token, all the table muxes, and the
+# register block for the address phase
+proc centroid {cells} {
+    set x 0
+    set y 0
+    foreach cell $cells {
+        lassign [center $cell] cell_x cell_y
+        set x [expr {$x + $cell_x}]
+        set y [expr {$y + $cell_y}]
+    }
+    return [list [expr {$x / [llength $cells]}] [expr {$y / [llength $cells]}]]
 }
+set table_center [centroid [concat {*}[dict values $muxes]]]
 for {set token 0} {$token < 8} {incr token} {
-    lappend gates byte_select_n_$token nand2 [list half_[expr {$token / 4}] lane_is_[expr {$token % 4}]]
-    lappend gates token_write_$token nand2 [list word_enable_n_[expr {$token / 4}] byte_select_n_$token]
+    set token_center($token) [centroid [dict get $muxes $token]]
 }
+
+# spare cells within reach, by kind
+set free [dict create]
+foreach group $near_groups {
+    dict for {kind cell} [dict get $groups $group] {
+        if {$kind ne "tielo"} {
+            dict lappend free $kind $cell
+        }
+    }
+}
+
+proc nearest {kinds place} {
+    set best ""
+    set best_distance inf
+    foreach kind $kinds {
+        if {![dict exists $::free $kind]} {
+            continue
+        }
+        foreach cell [dict get $::free $kind] {
+            set gap [distance [center $cell] $place]
+            if {$gap < $best_distance} {
+                set best [list $kind $cell]
+                set best_distance $gap
+            }
+        }
+    }
+    return $best
+}
+
+proc take {cell} {
+    dict for {kind cells} $::free {
+        set index [lsearch -exact $cells $cell]
+        if {$index >= 0} {
+            dict set ::free $kind [lreplace $cells $index $index]
+        }
+    }
+}
+
+# spare cells for each function, as pins to connect and pins left tied low
+# (the spare's inputs sit on its group's tie-low net). A strong inverter is
+# the group's x2 one, for the lane bits that go to four groups.
+set recipes {
+    aoi21 {aoi21 {A1 A2 B}}
+    oai21 {oai21 {A1 A2 B}}
+    nand2 {nand2 {A B} oai21 {A1 B} aoi21 {A1 A2}}
+    nor2 {nor2 {A B} aoi21 {{A1 A2} B}}
+    inv {inv {A} nor2 {A} nand2 {{A B}} aoi21 {B}}
+    strong_inv {inv {A}}
+    buf {buf {A}}
+}
+
+set mapping [dict create]
+set short {}
+proc place_gate {name function inputs place} {
+    set recipe [dict get $::recipes $function]
+    set choice [nearest [dict keys $recipe] $place]
+    if {$choice eq ""} {
+        lappend ::short "$name ($function)"
+        return
+    }
+    lassign $choice kind cell
+    take $cell
+    dict set ::mapping $name [list $cell [dict get $recipe $kind] $function $inputs]
+}
+
+# logic of the change
+# The byte flag's next state is hresetn & taken & hwrite & hsize == 0 &
+# (TOKENS0 | TOKENS1 selected). Token t is written when its half's word
+# write or its byte select is high: with an AOI21 as ~(half & lane | word),
+# then an inverter, or with an OAI21 as ~((~half | ~lane) & ~word), then an
+# inverter, whichever spare lies nearer the token's muxes.
 set flops {
-    byte byte_next byte_n
-    lane_0 haddr_0 lane_0_n
-    lane_1 haddr_1 lane_1_n
+    byte byte_next byte_q
+    lane_0 lane_0_d lane_0_q
+    lane_1 lane_1_d lane_1_q
+}
+
+
+# Lanes 0 and 1 take the AOI21 form and lanes 2 and 3 the OAI21 form, so
+# that each group near the table can carry one token of each.
+set forms {}
+for {set token 0} {$token < 8} {incr token} {
+    set half [expr {$token / 4}]
+    set lane [expr {$token % 4}]
+    if {$lane < 2} {
+        place_gate token_write_n_$token aoi21 [list half_$half lane_is_$lane word_enable_$half] $token_center($token)
+        place_gate token_write_$token inv [list token_write_n_$token] $token_center($token)
+        lappend forms half_$half lane_is_$lane
+    } else {
+        place_gate token_write_$token oai21 [list half_n_$half lane_n_$lane word_enable_n_$half] $token_center($token)
+        place_gate token_write_n_$token inv [list token_write_$token] $token_center($token)
+        lappend forms half_n_$half lane_n_$lane
+    }
+}
+
+# The flops, the decode and the address phase go to the groups nearest the
+# register block that the tokens left with the most free cells, so that
+# the flops' fanout stays short and only the decoded terms travel.
+set counts [dict create]
+dict for {kind cells} $free {
+    foreach cell $cells {
+        regexp {^spare_(\d+)_} [$cell getName] -> group
+        dict incr counts $group
+    }
+}
+set decode_groups {}
+foreach group $near_groups {
+    if {[dict exists $counts $group] && [dict get $counts $group] >= 5} {
+        lappend decode_groups [dict get $groups $group tielo]
+    }
+    if {[llength $decode_groups] == 3} {
+        break
+    }
+}
+if {[llength $decode_groups] == 0} {
+    fail "no spare group within reach keeps room for the decode"
+}
+set decode_center [centroid $decode_groups]
+set flop_cells [dict create]
+foreach name {byte lane_0 lane_1} {
+    set choice [nearest sdfh $decode_center]
+    if {$choice eq ""} {
+        fail "no spare flop within reach for $name"
+    }
+    take [lindex $choice 1]
+    dict set flop_cells $name [lindex $choice 1]
+}
+
+# An x1 flop's output is too weak for the decode, so a spare buffer beside
+# it drives the decode and the flop's own output drives only the next scan
+# input.
+foreach {name q} {byte byte_n lane_0 lane_0_n lane_1 lane_1_n} {
+    place_gate $q buf [list ${name}_q] [center [dict get $flop_cells $name]]
+}
+
+# decode of the byte select, only the terms that the tokens use
+set lane_literals {
+    0 {lane_1_n lane_0_n}
+    1 {lane_1_n lane_0}
+    2 {lane_1 lane_0_n}
+    3 {lane_1 lane_0}
+}
+set lane_complements {
+    0 {lane_1 lane_0}
+    1 {lane_1 lane_0_n}
+    2 {lane_1_n lane_0}
+    3 {lane_1_n lane_0_n}
+}
+set needed [lsort -unique $forms]
+foreach half {0 1} {
+    if {"half_n_$half" in $needed} {
+        place_gate half_n_$half inv [list half_$half] $decode_center
+        lappend needed half_$half
+    }
+}
+foreach half {0 1} {
+    if {"half_$half" in $needed} {
+        place_gate half_$half nor2 [list byte_n [expr {$half == 0 ? "index_0" : "index_0_n"}]] $decode_center
+    }
+}
+if {"half_0" in $needed} {
+    place_gate index_0 inv {index_0_n} $decode_center
+}
+set lanes_used {}
+foreach lane {0 1 2 3} {
+    if {"lane_is_$lane" in $needed} {
+        place_gate lane_is_$lane nor2 [dict get $lane_complements $lane] $decode_center
+        lappend lanes_used {*}[dict get $lane_complements $lane]
+    }
+    if {"lane_n_$lane" in $needed} {
+        place_gate lane_n_$lane nand2 [dict get $lane_literals $lane] $decode_center
+        lappend lanes_used {*}[dict get $lane_literals $lane]
+    }
+}
+foreach bit {0 1} {
+    if {"lane_$bit" in $lanes_used} {
+        place_gate lane_$bit strong_inv [list lane_${bit}_n] $decode_center
+    }
+}
+
+# address phase
+place_gate byte_taken_n nand2 {taken size_20} $decode_center
+place_gate write_live nor2 {hwrite_n hresetn_n} $decode_center
+place_gate byte_size nor2 {byte_taken_n hsize1} $decode_center
+place_gate byte_write_n nand2 {write_live byte_size} $decode_center
+place_gate token_page_n nor2 {select_0 select_1} $decode_center
+place_gate byte_next nor2 {byte_write_n token_page_n} $decode_center
+
+# The lane flops take haddr[1:0] straight from the input buffers, which
+# misses hold at the fast corner, so each gets spare buffers ahead of it.
+foreach bit {0 1} {
+    set previous haddr_$bit
+    for {set stage 1} {$stage <= $::env(ECO_LANE_HOLD_BUFFERS)} {incr stage} {
+        set name [expr {$stage == $::env(ECO_LANE_HOLD_BUFFERS) ? "lane_${bit}_d" : "lane_${bit}_d$stage"}]
+        place_gate $name buf [list $previous] [center [dict get $flop_cells lane_$bit]]
+        set previous $name
+    }
 }
 
 # signals that exist
 set signals [dict create taken $taken size_20 $size_20 hwrite_n $hwrite_n hresetn_n $hresetn_n \
     hsize1 $hsize1 select_0 $select_0 select_1 $select_1 index_0_n $index_0_n \
+    word_enable_0 [lindex $word_enable 0] word_enable_1 [lindex $word_enable 1] \
     word_enable_n_0 [lindex $word_enable_n 0] word_enable_n_1 [lindex $word_enable_n 1]]
 foreach bit {0 1} {
     dict set signals haddr_$bit [usable_copy [buffered_copies [$block findNet "haddr\[$bit\]"]] \
-        [center $index_0] "haddr\[$bit\]"]
+        [center [dict get $flop_cells lane_$bit]] "haddr\[$bit\]"]
 }
 dict for {name net} $signals {
     if {[llength [$net getBTerms]] > 0 || [held_wire $net]} {
@@ -390,79 +580,9 @@ dict for {name net} $signals {
     }
 }
 
-# spare cells for each function, as pins to connect and pins left tied low
-# (the spare's inputs sit on its group's tie-low net)
-set recipes {
-    nand2 {{nand2 {A B}} {oai21 {A1 B}} {aoi21 {A1 A2}}}
-    nor2 {{nor2 {A B}} {aoi21 {{A1 A2} B}}}
-    inv {{inv {A}} {nor2 {A}} {nand2 {{A B}}} {aoi21 {B}}}
-}
-
-# Flops first, from the groups nearest the register block, then the
-# scarcest functions first, each on the nearest capable spare.
-set taken_spares {}
-set mapping [dict create]
-set flop_cells [dict create]
-foreach {name d q} $flops {
-    set chosen ""
-    foreach group $near_groups {
-        set cell [dict get $groups $group sdfh]
-        if {$cell ni $taken_spares} {
-            set chosen $cell
-            break
-        }
-    }
-    if {$chosen eq ""} {
-        fail "no spare flop within reach for $name"
-    }
-    lappend taken_spares $chosen
-    dict set flop_cells $name $chosen
-}
-set order {}
-foreach function {nor2 nand2 inv} {
-    foreach {name kind inputs} $gates {
-        if {$kind eq $function} {
-            lappend order $name
-        }
-    }
-}
-array set gate_function {}
-array set gate_inputs {}
-foreach {name function inputs} $gates {
-    set gate_function($name) $function
-    set gate_inputs($name) $inputs
-}
-set short {}
-foreach name $order {
-    set chosen ""
-    foreach recipe [dict get $recipes $gate_function($name)] {
-        lassign $recipe kind pins
-        foreach group $near_groups {
-            if {![dict exists $groups $group $kind]} {
-                continue
-            }
-            set cell [dict get $groups $group $kind]
-            if {$cell ni $taken_spares} {
-                set chosen [list $cell $pins]
-                break
-            }
-        }
-        if {$chosen ne ""} {
-            break
-        }
-    }
-    if {$chosen eq ""} {
-        lappend short "$name ($gate_function($name))"
-        continue
-    }
-    lappend taken_spares [lindex $chosen 0]
-    dict set mapping $name $chosen
-}
 if {[llength $short] > 0} {
-    set count_needed [expr {[llength $order] + [llength $flops] / 3}]
-    set count_near [expr {[llength $near_groups] * 6}]
     set report [open $work/short.txt w]
-    puts $report "gates needed [llength $order] and flops [expr {[llength $flops] / 3}], spare gates within reach [expr {[llength $near_groups] * 5}] and flops [llength $near_groups]; left over: [join $short {, }]"
+    puts $report "gates needed [expr {[dict size $mapping] + [llength $short]}] and flops 3, spare gates within reach [expr {[llength $near_groups] * 6}] and flops [llength $near_groups]; left over: [join $short {, }]"
     close $report
     fail "the spares within reach cannot carry the change: [join $short {, }]"
 }
@@ -505,9 +625,9 @@ foreach name [dict keys $mapping] {
 set log [open $work/eco_cells.tsv w]
 puts $log "cell\tgroup\tfunction\tconnections"
 dict for {name entry} $mapping {
-    lassign $entry cell pins
+    lassign $entry cell pins function inputs
     $cell setDoNotTouch 0
-    foreach pin_group $pins input $gate_inputs($name) {
+    foreach pin_group $pins input $inputs {
         if {$input eq ""} {
             break
         }
@@ -517,7 +637,7 @@ dict for {name entry} $mapping {
     }
     connect $cell Y [dict get $signals $name]
     regexp {^spare_(\d+)_} [$cell getName] -> group
-    puts $log "[$cell getName]\t$group\t$name = $gate_function($name)([join $gate_inputs($name) {, }])\t[join [lmap iterm [$cell getITerms] {expr {[$iterm getNet] eq "NULL" ? "" : "[[$iterm getMTerm] getName]=[[$iterm getNet] getName]"}}] { }]"
+    puts $log "[$cell getName]\t$group\t$name = ${function}([join $inputs {, }])\t[join [lmap iterm [$cell getITerms] {expr {[$iterm getNet] eq "NULL" ? "" : "[[$iterm getMTerm] getName]=[[$iterm getNet] getName]"}}] { }]"
 }
 # scan chain
 # The new flops go into the register block's chain just ahead of the
@@ -555,12 +675,21 @@ foreach {name d q} $flops {
 }
 connect $chain_next SI $previous
 
+# the chain as the scan files list it: the new flops go just ahead of the
+# register that now takes the last one's output
+set chain [open $work/chain_insert.txt w]
+puts $chain [$chain_next getName]
+foreach {name d q} $flops {
+    puts $chain [[dict get $flop_cells $name] getName]
+}
+close $chain
+
 # table muxes
 for {set token 0} {$token < 8} {incr token} {
     foreach mux [dict get $muxes $token] {
-        connect $mux $::env(ECO_SELECT_PIN) [dict get $signals byte_select_n_$token]
+        connect $mux A1 [dict get $signals token_write_n_$token]
         connect $mux B1 [dict get $signals token_write_$token]
-        puts $log "[$mux getName]\t-\ttable mux of token $token\t$::env(ECO_SELECT_PIN)=byte_select_n_$token B1=token_write_$token"
+        puts $log "[$mux getName]\t-\ttable mux of token $token\tA1=token_write_n_$token B1=token_write_$token"
     }
 }
 close $log

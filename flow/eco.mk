@@ -48,3 +48,90 @@ $(ECO_DIR)/engine/synth.v: $(KEYS)/eco_synth.key $(PLATFORM_DONE)
 
 .PHONY: eco-synth
 eco-synth: $(ECO_DIR)/engine/synth.v
+
+# the change on release 1.0's routed engine
+# The start is release 1.0's engine DEF, which must have the checksum that
+# the release record gives. The change's layout follows in four steps: the
+# edit on the spare cells, the routing of the changed nets alone, the
+# splice into the released layout, and the database, netlist and timing.
+ECO_ENGINE := $(ECO_DIR)/engine
+ECO_WORK := $(ECO_ENGINE)/work
+ECO_START := $(BUILD)/engine/final.def
+RELEASE_1_0 := $(ROOT)/runs/release-1.0.rst
+# spares within this distance of the register block, and M5 and above held
+ECO_SPARE_REACH_UM := 50
+ECO_HELD_LAYER := M5
+ECO_HELD_LEVEL := 5
+ECO_LANE_HOLD_BUFFERS := 1
+# The router's first two seeds left two end-of-line markers between a held
+# via of a changed net and a fixed neighbour; the third routes clean.
+ECO_ROUTE_SEED := 3
+ECO_SCRIPTS := $(addprefix $(ROOT)/eco/,byte_write.tcl route_changed.tcl splice_nets.py finish.tcl scan_chains.py)
+ECO_VARIABLES = PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(SLICE_LEF) ECO_WORK=$(ECO_WORK) \
+	ECO_HELD_LAYER=$(ECO_HELD_LAYER) ECO_SPARE_REACH_UM=$(ECO_SPARE_REACH_UM) \
+	ECO_LANE_HOLD_BUFFERS=$(ECO_LANE_HOLD_BUFFERS)
+
+$(ECO_ENGINE)/start.sha256: $(ECO_START) $(RELEASE_1_0)
+	@mkdir -p $(@D)
+	@expected=$$(sed -n '/engine ``final.def``/{n;s/.*``\([0-9a-f]*\)``.*/\1/p}' $(RELEASE_1_0)); \
+	actual=$$(sha256sum $(ECO_START) | cut -d' ' -f1); \
+	echo "start $(ECO_START): $$actual, release 1.0: $$expected"; \
+	test -n "$$expected" -a "$$actual" = "$$expected" || { echo "FAIL the start is not release 1.0's engine"; exit 1; }; \
+	echo $$actual > $@
+
+$(KEYS)/eco_layout.key: FORCE $(ECO_ENGINE)/start.sha256
+	@$(STAMP) $@ "$(ECO_SPARE_REACH_UM) $(ECO_HELD_LAYER) $(ECO_LANE_HOLD_BUFFERS) $(ECO_ROUTE_SEED)" $(ECO_START) $(ECO_SCRIPTS) \
+		$(SLICE_LEF) $(KEYS)/platform.key $(BUILD)/engine/scan_chains.txt
+
+$(ECO_ENGINE)/eco_settings.tcl: $(KEYS)/eco_layout.key
+	@mkdir -p $(@D)
+	$(engine_ORFS) $(addprefix print-,$(ECO_SETTINGS)) \
+		| sed -n 's/^\([A-Z_]*\): \(.*\)$$/set ::env(\1) {\2}/p' > $@
+
+$(ECO_ENGINE)/final.def: $(KEYS)/eco_layout.key $(ECO_ENGINE)/eco_settings.tcl
+	rm -rf $(ECO_WORK)
+	mkdir -p $(ECO_WORK)
+	$(ECO_VARIABLES) ECO_START_DEF=$(ECO_START) $(LAYOUT_SCRIPT) $(ROOT)/eco/byte_write.tcl \
+		> $(ECO_WORK)/byte_write.log 2>&1 || { grep -E 'FLW|rror' $(ECO_WORK)/byte_write.log | tail; exit 1; }
+	@grep -h 'FLW-098' $(ECO_WORK)/byte_write.log
+	$(ECO_VARIABLES) ECO_EDITED_DEF=$(ECO_WORK)/edited.def ECO_NETS=$(ECO_WORK)/nets.tsv ECO_TOP_LAYER=M4 \
+	ECO_BOTTOM_LAYER=M2 ECO_WINDOW_MARGIN_UM=10 ECO_ROUTE_SEED=$(ECO_ROUTE_SEED) ECO_ROUTE_ARGS= \
+		$(LAYOUT_SCRIPT) $(ROOT)/eco/route_changed.tcl > $(ECO_WORK)/route.log 2>&1 \
+		|| { grep -E 'FLW|rror' $(ECO_WORK)/route.log | tail; exit 1; }
+	@grep -h 'FLW-09[89]' $(ECO_WORK)/route.log
+	$(PYTHON_EXE) $(ROOT)/eco/splice_nets.py $(ECO_START) $(ECO_WORK)/routed.def $(ECO_WORK)/nets.tsv \
+		$(ECO_HELD_LEVEL) $(ECO_WORK)/final.def
+	$(ECO_VARIABLES) ECO_SETTINGS=$(ECO_ENGINE)/eco_settings.tcl ECO_FINAL_DEF=$(ECO_WORK)/final.def \
+	ECO_FINAL_ODB=$(ECO_ENGINE)/final.odb ECO_FINAL_NETLIST=$(ECO_ENGINE)/final.v SDC=$(BUILD)/engine/final.sdc \
+	ECO_SPEF=$(ECO_WORK)/eco.spef ECO_CELLS=$(ECO_WORK)/eco_cells.tsv \
+		$(LAYOUT_SCRIPT) $(ROOT)/eco/finish.tcl > $(ECO_WORK)/finish.log 2>&1 \
+		|| { grep -E '^ECO|FLW|rror' $(ECO_WORK)/finish.log | tail; exit 1; }
+	@grep -h '^ECO' $(ECO_WORK)/finish.log
+	$(PYTHON_EXE) $(ROOT)/eco/scan_chains.py $(BUILD)/engine/scan_chains.txt $(ECO_WORK)/chain_insert.txt \
+		$(ECO_ENGINE)/scan_chains.txt
+	cp $(ECO_WORK)/eco_cells.tsv $(ECO_WORK)/nets.tsv $(ECO_ENGINE)/
+	mv $(ECO_WORK)/final.def $@
+
+# GDS of the change, merged by the flow in a variant of its own and written
+# again without time stamps
+ECO_VARIANT_RESULTS := $(engine_WORK)/results/asap7/engine/eco
+
+$(ECO_ENGINE)/final.gds: $(ECO_ENGINE)/final.def $(BUILD)/slice/final.gds $(ROOT)/eco/write_gds.py
+	rm -rf $(ECO_VARIANT_RESULTS) $(engine_WORK)/objects/asap7/engine/eco
+	mkdir -p $(ECO_VARIANT_RESULTS) $(engine_WORK)/logs/asap7/engine/eco
+	cp $(ECO_ENGINE)/final.def $(ECO_VARIANT_RESULTS)/6_final.def
+	$(engine_ORFS) FLOW_VARIANT=eco do-gds > $(ECO_WORK)/gds.log 2>&1 || { tail -5 $(ECO_WORK)/gds.log; exit 1; }
+	$(PYTHON_EXE) $(ROOT)/eco/write_gds.py $(ECO_VARIANT_RESULTS)/6_final.gds $@
+
+.PHONY: eco-final
+eco-final: $(ECO_ENGINE)/final.def $(ECO_ENGINE)/final.gds
+
+# edge pin tables of the change, which must equal release 1.0's
+ECO_PIN_TABLES := $(foreach edge,east west,$(ECO_DIR)/pins/engine_$(edge).csv)
+
+$(ECO_DIR)/pins/engine_%.csv: $(ECO_ENGINE)/final.def $(ROOT)/scripts/pin_table.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(ROOT)/scripts/pin_table.py $< $* $@
+
+.PHONY: eco-pins
+eco-pins: $(ECO_PIN_TABLES)

@@ -216,6 +216,42 @@ foreach half {0 1} {
     }
 }
 
+# The read path must take the table from the same muxes, so the word
+# enables may reach nothing but the muxes' A1 and B1 pins, buffers and the
+# inverter between them; another load would be a decode of its own.
+set mux_pins {}
+dict for {token cells} $muxes {
+    foreach mux $cells {
+        lappend mux_pins "[$mux getName]/A1" "[$mux getName]/B1"
+    }
+}
+set enable_nets {}
+foreach half {0 1} {
+    set first [lindex [dict get $muxes [expr {4 * $half}]] 0]
+    set root [source_net [pin_net $first B1]]
+    lappend enable_nets {*}[buffered_copies $root]
+    foreach iterm [$root getITerms] {
+        set cell [$iterm getInst]
+        if {[$iterm isInputSignal] && [master_kind $cell] eq "INV"} {
+            lappend enable_nets {*}[buffered_copies [pin_net $cell Y]]
+        }
+    }
+}
+set other_loads {}
+foreach net [lsort -unique $enable_nets] {
+    foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        set pin "[$cell getName]/[[$iterm getMTerm] getName]"
+        if {[$iterm isInputSignal] && $pin ni $mux_pins && [master_kind $cell] ni {BUF INV}} {
+            lappend other_loads $pin
+        }
+    }
+}
+if {[llength $other_loads] > 0} {
+    fail "the word enables also reach [join $other_loads {, }]"
+}
+utl::info FLW 979 "the word enables of both halves reach only the 40 table muxes, which also feed the read path"
+
 # address phase terms, from the word write's own decode
 # data_write's D is AND4(hsize[1], taken, ~(~hresetn | ~hwrite | haddr[1:0]), ~(hsize[2] | hsize[0])).
 set data_write [inst {u_regs.data_write$_DFF_P_}]

@@ -15,8 +15,8 @@ gds = "build/eco/engine/final.gds"
 start = "build/engine/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-except = []
-reason = "the spare flops that the change uses are joined to the register block's hclk leaf, so the tree gains their sinks"
+except = ["spare_8_sdfh", "spare_25_sdfh", "spare_26_sdfh"]
+reason = "the three spare flops that the change uses, the byte flag and the byte lane, are joined to the leaf that clocks the register block's address-phase registers, so the tree gains them as sinks"
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -47,6 +47,12 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# every net that the change's log lists, and no other, is routed again
+[[goal]]
+figure = "nets_rerouted"
+min = 73
+max = 73
 
 # setup at SS and hold at FF in both modes, as in release 1.0
 [[goal]]

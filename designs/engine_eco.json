@@ -64,7 +64,10 @@
       "+test=core_reset +seed=4",
       "+test=fabric_reset +seed=5",
       "+test=both_resets +seed=6",
-      "+test=registers +seed=7"
+      "+test=registers +seed=7",
+      "+test=byte_writes +seed=8",
+      "+test=byte_start +seed=9",
+      "+test=byte_reset +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

@@ -223,3 +223,70 @@ concern what sign-off checks and what the records show, not the plan.
        between two flops. It crosses no slice boundary, so the slices'
        hold arcs do not decide it.
      - Flat timing at FF in both modes (+4.3 ps in engine-17).
+
+Release 1.1 change review
+-------------------------
+
+Release 1.1 adds byte writes to the token table as a metal-only change of
+the released engine. One reviewer with no part in the plan read the
+requirements, the released register block, the register map and the change
+as first written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ER-1
+     - The change held the layers it routed on, and rerouting the changed
+       nets also moves neighbouring wires and the clock trunks on M6 and
+       M7, so a correct change failed the frozen layers.
+     - high
+     - M5 and above are held, V4 with them. Only the changed nets are
+       routed, below M5, with every other net held as fixed wire, and
+       their wiring is spliced into the released layout.
+     - ``frozen`` in the change's sign-off: layers V4 and M5 to M9
+       unchanged, 73 nets rerouted, equal to the change's net list.
+   * - ER-2
+     - The used spare flops kept their spare names, which the scan checks
+       skip, so three functional hclk flops would be off the chains.
+     - high
+     - The used flops join the register block's hclk chain in metal, and
+       the scan checks skip only spare flops whose clock is still tied.
+     - Scan shift of the changed engine through every chain, chain 39 at
+       288 flops; scan-enable count of the flat timing.
+   * - ER-3
+     - A byte flag behind the holding register's clock gate loads only on
+       an accepted START, so a byte write without START was lost.
+     - high
+     - The new flops take the leaf that clocks the address-phase
+       registers, found by its sinks, with only buffers between it and
+       ``hclk``.
+     - Bench run ``byte_start``; the leaf check of the change's edit;
+       port skew in the change's sign-off.
+   * - ER-4
+     - Changing the engine's GDS writer broke release 1.0's checksum, and
+       a separate target let ``make signoff`` pass without the change.
+     - medium
+     - Release 1.0's scripts stay as they are. The change starts from a
+       DEF whose checksum must equal release 1.0's, only its own GDS is
+       written without time stamps, and ``make signoff`` builds it and
+       runs its sign-off.
+     - A clean ``make signoff`` with both releases; the start checksum
+       check of the change's make rule.
+   * - ER-5
+     - A read in the next address phase must show the new byte, the model
+       bypassed only word writes, and a read multiplexer with a TOKENS
+       decode of its own would read the old word.
+     - high
+     - The specification states the merged read-back and the model merges
+       the lane. The edit first checks that the word enables reach only
+       the 40 table muxes, which also feed the read path, and then gives
+       each token its own enable on those muxes. The flag's next state
+       is gated by ``hresetn``.
+     - Bench runs ``byte_writes`` and ``byte_reset``; ``equiv`` and
+       ``rtl`` on the patched RTL.

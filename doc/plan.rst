@@ -377,6 +377,84 @@ router's violations, which must be zero. Where the repair finds nothing to
 mend, the stage says so and routes nothing again. The final database, DEF,
 netlist and GDS are written from its result.
 
+Release 1.1 change
+------------------
+
+Release 1.1 adds byte writes to the token table (doc/interface.rst, "Byte
+writes to the token table") as a metal-only change of release 1.0's routed
+engine. The released RTL, model, benches and build scripts stay as they
+are. The RTL, model and bench changes are patches in ``eco/``, which make
+applies to a copy under ``build/eco/source``. The layout change is a
+scripted stage on release 1.0's engine DEF, whose checksum must equal the
+one in the release record (``runs/release-1.0.rst``).
+
+The patched RTL adds two address-phase registers on ``hclk``: the byte
+flag, set by a byte write to TOKENS0 or TOKENS1 and cleared by ``hresetn``,
+and the byte lane ``haddr[1:0]``, which has no reset because only the flag
+qualifies it. Token t is written when its half's word write is high, or
+when the flag is set, ``data_index[0]`` selects its half and the lane is
+t mod 4. Synthesis of the patched RTL gives 23 cells more than release
+1.0's, 3 of them registers.
+
+In the released netlist every bit of the table is the flop's reset AND of
+an AO32 with the word enable, inverted, on A1, the old value on A2 and A3,
+the word enable on B1 and ``hwdata`` on B2. The read path takes the same
+AO32 outputs. The edit checks that the word enables reach nothing else, and
+then puts each token's own enable, inverted and true, on A1 and B1 of its
+five muxes, so that the muxes keep the pin access they had.
+
+.. list-table:: Logic of the change
+   :header-rows: 1
+
+   * - term
+     - function
+     - spare cells
+   * - byte flag's next state
+     - ``hresetn & taken & hwrite & hsize == 0 & (TOKENS0 | TOKENS1)``,
+       from the word write's own decode terms and the read multiplexer's
+       TOKENS selects
+     - 6 gates
+   * - byte flag, byte lane
+     - registers on the leaf that clocks ``data_write`` and
+       ``data_index``
+     - 3 SDFH, 3 buffers on their outputs, 2 buffers ahead of the lane
+   * - half and lane decode
+     - ``half_h = flag & (data_index[0] == h)`` and the lane terms, true
+       or inverted as the token gates need
+     - 11 gates
+   * - token enables
+     - lanes 0 and 1: ``~(half & lane | word)`` in an AOI21, then an
+       inverter; lanes 2 and 3: ``~((~half | ~lane) & ~word)`` in an
+       OAI21, then an inverter
+     - 16 gates
+
+The spares come from the nine groups within 50 um of the register block's
+centre. The token gates take the four groups nearest their muxes, and the
+two forms let each of those carry one AOI21 and one OAI21 token. The
+flops, decode and address-phase terms take the next groups. A gate that
+needs fewer inputs than its spare has leaves the others on the group's
+tie-low net, or ties two of them together. The flops' x1 outputs drive only
+the next scan input, and a spare buffer beside each drives the decode. A
+spare buffer delays each lane input, which otherwise misses hold at FF
+straight from its input buffer. In all the change uses 38 spare gates and 3
+spare flops, and adds, removes and moves no cell.
+
+The three flops join the register block's ``hclk`` chain just ahead of
+``hold_shift[31]``, with the scan enable of the nearest copy of the
+``scan_en`` tree, so that chain 39 grows from 285 to 288 flops.
+
+The changed nets, 73 in all, are routed on M2 to M4 in a scratch session of
+the router. Every other net near the change becomes special there, its
+wire fixed, so that nothing else moves. A changed net that had wire on M5
+or above keeps that wire exactly, and the lower landing of each via down
+from it becomes a temporary pin, so that the router joins it again; where
+a held piece has two vias down this closes a ring through it. The routed
+nets are spliced into release 1.0's DEF, which otherwise stays line for
+line. The stage then writes the database and netlist, times the change at
+both corners on the flow's extraction, and fails on a miss of setup, hold,
+slew or capacitance. The GDS is merged by the flow and written without
+time stamps.
+
 Clocks, resets and modes
 ------------------------
 

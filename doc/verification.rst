@@ -86,6 +86,61 @@ inside the RTL was tried and cannot serve: the mutants run on the design as
 Yosys writes it, in which the slice's internal names are gone, so that
 bench does not build there.
 
+Release 1.1
+-----------
+
+The bench of release 1.1 is release 1.0's with three runs added, as a patch
+(``eco/tb.patch``) that make applies with the model's and the RTL's to the
+copy under ``build/eco/source``. The model takes a byte write to 0x10 to
+0x17 into the one entry at the end of its data phase and merges the lane
+into a read of the next address phase. Each new run compares every read
+with the model and with a copy of the registers that the bench keeps from
+the specification, and every result with y computed from the run's data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - content
+   * - ``byte_writes``
+     - each token written by byte just before and after word writes to
+       the same register and read back in the next address phase, with
+       random data on the other lanes; byte writes to every other offset,
+       halfword writes everywhere, other sizes and unaligned word writes
+       change nothing; 800 random back-to-back transfers
+   * - ``byte_start``
+     - byte writes with no START since reset read back at once and later;
+       a run started right after eight byte writes; byte writes during a
+       run and while a START waits reach the core only at the next
+       accepted START
+   * - ``byte_reset``
+     - for every token a byte write with ``hresetn`` low in its data phase
+       is lost, one whose address phase falls in reset has no effect, and
+       one in the first hclk cycle after the reset takes effect; a run
+       goes on with its own table through the reset
+
+The register block's unit bench gains the same cases (``eco/unit_bench.patch``).
+On release 1.0's RTL the seven old runs pass and each new run fails, as
+the change requires:
+
+.. code-block:: text
+
+   byte_writes: ERROR 90.0 ns cycle 99: token 0, transfer 2, read of 10: read 818c0d02, expected 818c0d0a under mask ffffffff
+   byte_start:  ERROR 25.0 ns cycle 27: token 0 with no START, transfer 1, read of 10: read 00000000, expected 00000006 under mask ffffffff
+   byte_reset:  ERROR 55.0 ns cycle 60: token 6 in the first cycle after hresetn, transfer 1, read of 14: read 00000000, expected 00820000 under mask ffffffff
+   unit bench:  FAIL TOKENS0 after a byte write to token 0: got 04030201, expected 0403020f
+
+On the patched RTL all ten runs pass, in 11 s of the simulator. The
+change's sign-off (engine_eco-01) measures coverage and mutants on the
+patched copy with the same bars: every line and branch (626 lines and 243
+branches), 29 of 30 mutants over all modules and 20 of 20 in control. The
+survivor is the weight buffer's third entry written on every push, the
+same one as release 1.0's and for the same reason. Byte writes with
+``hsel`` and ``hready`` high but ``htrans`` idle or busy come only from the
+random idle driver, which never makes them transfers; no run aims them at
+the table.
+
 Own checks
 ----------
 

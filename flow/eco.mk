@@ -135,3 +135,8 @@ $(ECO_DIR)/pins/engine_%.csv: $(ECO_ENGINE)/final.def $(ROOT)/scripts/pin_table.
 
 .PHONY: eco-pins
 eco-pins: $(ECO_PIN_TABLES)
+
+# picture of the change
+doc/images/engine_eco.png: $(ECO_ENGINE)/final.def $(ROOT)/eco/picture.tcl
+	DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(SLICE_LEF) ECO_NETS=$(ECO_ENGINE)/nets.tsv IMAGE=$(ROOT)/$@ \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(ROOT)/eco/picture.tcl

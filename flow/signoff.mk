@@ -1,15 +1,17 @@
 # sign-off of both levels
 # make signoff builds each level to GDS, runs the sign-off command on the
-# slice and then on the engine, which needs the slice's passing run, and
-# then the project's own figures. It fails if any of them fails.
+# slice and then on the engine, which needs the slice's passing run, then
+# builds release 1.1's change on the released engine and runs its sign-off,
+# and then the project's own figures of both releases. It fails if any of
+# them fails.
 SIGNOFF_JOBS ?= 8
 # --record renews runs/signoff.csv from the runs
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-slice signoff-engine
+.PHONY: signoff signoff-slice signoff-engine signoff-eco
 
-signoff: signoff-engine
-	$(MAKE) --no-print-directory -k figures \
+signoff: signoff-eco
+	$(MAKE) --no-print-directory -k figures eco-figures \
 		FOUR_STATE_NETLISTS="$(BUILD)/engine/final.v $(BUILD)/slice/final.v"
 
 signoff-slice:
@@ -19,3 +21,7 @@ signoff-slice:
 signoff-engine: signoff-slice
 	$(MAKE) --no-print-directory -j 1 engine-final engine-scan engine-bumps pin-tables
 	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-eco: signoff-engine
+	$(MAKE) --no-print-directory -j 1 eco-source eco-synth eco-final eco-pins eco-scan
+	$(SIGNOFF) run signoff/engine_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

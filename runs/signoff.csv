@@ -14,6 +14,21 @@ engine,setup_slack_ns,0.041143
 engine,synth_cells,20172
 engine,timed_endpoints,44154
 engine,wire_length_um,441737
+engine_eco,bench_tile_cycles,69691
+engine_eco,cell_area_um2,6064.04
+engine_eco,core_area_um2,82012.5
+engine_eco,die_area_um2,82012.5
+engine_eco,excepted_endpoints,25942
+engine_eco,exceptions,21
+engine_eco,hold_slack_ns,0.004269
+engine_eco,max_delays_ns,10.909
+engine_eco,multicycles,21
+engine_eco,period_ns,0.909
+engine_eco,power_mw,197.744
+engine_eco,setup_slack_ns,0.041143
+engine_eco,synth_cells,20195
+engine_eco,timed_endpoints,44169
+engine_eco,wire_length_um,444221
 slice,bench_tile_cycles,69691
 slice,cell_area_um2,1904.43
 slice,core_area_um2,6866.28

@@ -140,3 +140,18 @@ eco-pins: $(ECO_PIN_TABLES)
 doc/images/engine_eco.png: $(ECO_ENGINE)/final.def $(ROOT)/eco/picture.tcl
 	DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(SLICE_LEF) ECO_NETS=$(ECO_ENGINE)/nets.tsv IMAGE=$(ROOT)/$@ \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(ROOT)/eco/picture.tcl
+
+# worst paths through the change in each mode, flat on sign-off's parasitics
+ECO_CHANGE_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)-$(corner)))
+
+.PHONY: eco-change-timing $(addprefix eco-change-timing-,$(ECO_CHANGE_RUNS))
+eco-change-timing: $(addprefix eco-change-timing-,$(ECO_CHANGE_RUNS))
+$(addprefix eco-change-timing-,$(ECO_CHANGE_RUNS)): eco-change-timing-%: $(PLATFORM_DONE)
+	@mkdir -p $(ECO_DIR)/figures
+	@$(call flat_inputs,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*))) \
+	FLAT_ENGINE_NETLIST=$(ECO_ENGINE)/final.v \
+	FLAT_ENGINE_SPEF=$(BUILD)/signoff/engine_eco/parasitics/$(call spef_corner,$(word 2,$(subst -, ,$*))).spef \
+	ECO_CELLS=$(ECO_ENGINE)/eco_cells.tsv $(FLAT_TIMER) $(ROOT)/eco/report_change.tcl \
+		> $(ECO_DIR)/figures/change_timing_$*.log 2>&1; status=$$?; \
+	grep -E '^(PATH|PASS|FAIL|parasitics:)' $(ECO_DIR)/figures/change_timing_$*.log; \
+	[ $$status = 0 ] || { tail -3 $(ECO_DIR)/figures/change_timing_$*.log; exit 1; }

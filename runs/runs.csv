@@ -36,3 +36,4 @@ ci-03,both,75f16b8,CI from a fresh clone (pass),,,,,,,ci-03.rst
 slice-15,slice,75f16b8,GDS (clean make signoff of f3dc263: PASS),17.8,0,9.5,0,0,3777 (56%),slice-15.rst
 engine-18,engine,75f16b8,GDS (clean make signoff of f3dc263: PASS),41.1,0,4.2,0,0,,engine-18.rst
 release-1.0,both,75f16b8,release runs of f3dc263 (both PASS),,,,,,,release-1.0.rst
+engine_eco-01,engine (release 1.1 change),patched copy of 75f16b8,GDS (metal-only change on release 1.0: PASS),41.1,0,4.3,0,0,,engine_eco-01.rst

@@ -135,7 +135,7 @@ clocked by one clock.
    * - 39
      - ``scan_in[39]``, ``scan_out[39]``
      - ``hclk``
-     - 285
+     - 285 in release 1.0, 288 in release 1.1
 
 To shift, hold ``rst_n`` high, raise ``test_mode`` and ``scan_en``, and
 clock both clocks at up to 100 MHz. A capture cycle lowers ``scan_en`` for
@@ -157,8 +157,34 @@ for instance ``spare_3_nand2`` or ``u_slice5/spare_12_sdfh``, so a query
 by name finds them in the netlists, the DEF and the GDS. A metal-only change
 disconnects the inputs it needs from the group's tie cell and routes them
 and the output on the metal layers; the cells themselves stay where they
-are. The spare flops are on no scan chain and their clock must be connected
-to a leaf of the tree, then timed, before they hold state.
+are. An unused spare flop is on no scan chain and its clock is tied; one
+that a change puts to use gets a leaf of the tree and joins a chain.
+Release 1.1 uses 41 spare cells of the top, in groups 5, 6, 8, 9, 10, 24,
+25, 26 and 41.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the engine in metal only: the byte writes to the token
+table of the interface specification ("Byte writes to the token table") are
+built from 38 spare gates and 3 spare flops of the top, and no cell was
+added, removed or moved. The slice is release 1.0's, with its views, GDS
+and netlists unchanged. The engine's outline, pins, pin order, cells and
+places, base layers and every wire, via and fill shape on M5 to M9 (and
+V4) are release 1.0's, as the change's sign-off checks, so the abstract,
+the bump feed points and the power grid are the same. Its netlists,
+parasitics, timing views and GDS are new, and the chip takes them from
+``build/handoff/engine_eco``.
+
+At the pins, a byte write (``hsize`` = 0) to 0x10 to 0x17 now updates one
+token's entry, and a read of TOKENS0 or TOKENS1 in the next address phase
+returns the word with that entry changed. Everything else at the pins is
+as in release 1.0, the stream timing included: the change lies on ``hclk``
+and its worst setup and hold slacks at the AHB-Lite inputs are +468.6 ps
+and +25.8 ps (engine_eco-01, flat on sign-off's parasitics). The three new
+flops take the register block's ``hclk`` leaf and join chain 39, which
+grows from 285 to 288 flip-flops, so a chip's test patterns for that chain
+must be regenerated. Chains 0 to 38 are unchanged.
 
 Not analysed or not signed off
 ------------------------------

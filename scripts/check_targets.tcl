@@ -32,6 +32,7 @@ set targets {
         chains 40
         fabric_chain 39
         fabric_unit u_regs
+        fabric_clock hclk
     }
 }
 set target [dict get $targets $level]
@@ -199,14 +200,33 @@ proc keepout_intruders {halo_x halo_y} {
 }
 
 # scan flops
-# Synchronizer stages that the flow keeps plain and the spare flops are the
-# only flops off the chains.
+# Synchronizer stages that the flow keeps plain and the unused spare flops
+# are the only flops off the chains. A spare flop is unused while its clock
+# pin is open or on a tie cell's output, and counts as any other once a
+# change clocks it.
+proc tied_clock {cell} {
+    set iterm [$cell findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return 1
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] in {POWER GROUND}} {
+        return 1
+    }
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [regexp {^TIE(LO|HI)} [[[$driver getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set exclude [setting SCAN_EXCLUDE]
 set plain {}
 set scan_flops {}
 foreach cell $cells {
     set master [[$cell getMaster] getName]
-    if {[string match spare_* [$cell getName]]} {
+    if {[string match spare_* [$cell getName]] && [tied_clock $cell]} {
         continue
     }
     if {[regexp {^SDF} $master]} {
@@ -493,6 +513,37 @@ if {$level eq "slice"} {
     }
 
     # scan chains
+    # A spare flop that a change put on the register block's chain belongs
+    # to the block when its clock comes from the block's clock port.
+    proc clock_port {flop} {
+        set net [[$flop findITerm CLK] getNet]
+        for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} {
+                    return [$bterm getName]
+                }
+            }
+            set next NULL
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal]} {
+                    set inst [$driver getInst]
+                    set input [$inst findITerm [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+                    if {$input ne "NULL"} {
+                        set next [$input getNet]
+                    }
+                }
+            }
+            set net $next
+        }
+        return ""
+    }
+    proc in_fabric {flop} {
+        global target
+        set name [$flop getName]
+        expr {[string match "[dict get $target fabric_unit].*" $name]
+            || ([string match spare_* $name] && [clock_port $flop] eq [dict get $target fabric_clock])}
+    }
+
     set chain_count [dict get $target chains]
     set fabric_chain [dict get $target fabric_chain]
     set stitched [expr {[llength [scan_targets [scan_in_net $fabric_chain]]] > 0}]
@@ -521,7 +572,7 @@ if {$level eq "slice"} {
         if {$end ne [list port "scan_out\[$chain\]"]} {
             lappend broken "chain $chain ends at $end"
         }
-        set fabric [llength [lmap flop $flops { expr {[string match "[dict get $target fabric_unit].*" [$flop getName]] ? 1 : [continue]} }]]
+        set fabric [llength [lmap flop $flops { expr {[in_fabric $flop] ? 1 : [continue]} }]]
         if {($chain == $fabric_chain) != ($fabric == [llength $flops])} {
             lappend broken "chain $chain mixes the register block with the core"
         }

@@ -220,15 +220,29 @@ puts "\nthe paths above in full"
 puts $expanded
 
 # scan enable pins of the scan flops and clock gates
+# An unused spare flop has every input tied, its clock among them, and is
+# left out. A spare flop that a change clocks is counted.
+proc tied_clock {cell} {
+    set net [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]]
+    if {[llength $net] == 0} {
+        return 1
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set untimed_enables 0
 if {$mode eq "shift"} {
     set enable_cells {}
     foreach pattern {SDFH* SDFL* ICGx*} {
         set cells [get_cells -hierarchical -quiet -filter "ref_name =~ $pattern"]
         lappend enable_cells $pattern [llength $cells]
-        # spare flops have every input tied and no clock
         foreach cell $cells {
-            if {[string match spare_* [get_property $cell name]]} {
+            if {[string match spare_* [get_property $cell name]] && [tied_clock $cell]} {
                 continue
             }
             lappend enables {*}[get_pins -of_objects $cell -filter "lib_pin_name == SE"]

@@ -4,11 +4,14 @@
 # engine and the slice. SIMULATE holds the simulator's command, which takes
 # a file list as its last argument, and CELL_MODELS the command that writes
 # cell models to its first argument from the Liberty files after it.
+# FOUR_STATE_SOURCE names another folder with rtl, macros and tb, such as a
+# patched copy of the repository's.
 set -e
 work=$1
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/.." && pwd)
 platform=${PLATFORM_DIR:-$root/build/platform/asap7}
+source_root=${FOUR_STATE_SOURCE:-$root}
 
 if [ -z "$SIMULATE" ]; then
     echo "FAIL four_state: SIMULATE is not set"
@@ -22,6 +25,13 @@ if [ $# -lt 1 ]; then
     echo "FAIL four_state: no work folder given"
     exit 1
 fi
+for folder in rtl/lib rtl/slice rtl/top macros tb; do
+    if [ ! -d "$source_root/$folder" ]; then
+        echo "FAIL four_state: no $folder under $source_root"
+        exit 1
+    fi
+done
+source_root=$(cd "$source_root" && pwd)
 shift
 for file in "$@"; do
     if [ ! -s "$file" ]; then
@@ -57,8 +67,8 @@ fi
 
 # design files
 if [ $# -eq 0 ]; then
-    design=$(ls "$root"/rtl/lib/*.sv "$root"/rtl/slice/*.sv "$root"/rtl/top/*.sv)
-    echo "four-state simulation of the engine RTL"
+    design=$(ls "$source_root"/rtl/lib/*.sv "$source_root"/rtl/slice/*.sv "$source_root"/rtl/top/*.sv)
+    echo "four-state simulation of the engine RTL${FOUR_STATE_SOURCE:+ in $source_root/rtl}"
 else
     design=$(realpath "$@")
     echo "four-state simulation of $*"
@@ -66,11 +76,11 @@ fi
 {
     echo "$work/cells.v"
     echo "$work/clock_gates.sv"
-    echo "$root/macros/fakeregfile_64x64.sv"
+    echo "$source_root/macros/fakeregfile_64x64.sv"
     for file in $design; do
         echo "$file"
     done
-    echo "$root/tb/four_state_tb.sv"
+    echo "$source_root/tb/four_state_tb.sv"
 } > "$work/files.f"
 
 cd "$work"

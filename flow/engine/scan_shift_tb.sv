@@ -2,7 +2,8 @@
 // slices' netlists below it, and finds each chain's length from the delay
 // at its output. A chain of L flops inverts L times, since the scan flops
 // have only QN. hclk runs a quarter period after clk, so that a chain that
-// changes clock loses a stage and fails the count.
+// changes clock loses a stage and fails the count. With +chains=FILE each
+// chain that the layout's scan_chains.txt lists must have its listed length.
 module scan_shift_tb;
 
   localparam int CHAINS = 40;
@@ -85,10 +86,44 @@ module scan_shift_tb;
     return longest - shortest;
   endfunction
 
+  // chains whose measured length differs from the chain file's
+  function automatic int unlisted(int lengths [CHAINS], string path);
+    int file = $fopen(path, "r");
+    int listed = 0;
+    int failures = 0;
+    string line;
+    int chain;
+    int length;
+    if (file == 0) begin
+      $display("FAIL cannot read %s", path);
+      return 1;
+    end
+    while ($fgets(line, file) > 0)
+      if ($sscanf(line, "chain %d %d", chain, length) == 2) begin
+        listed++;
+        if (chain < 0 || chain >= CHAINS) begin
+          $display("FAIL %s lists chain %0d", path, chain);
+          failures++;
+        end else if (lengths[chain] != length) begin
+          $display("FAIL chain %0d: %0d flops, %s lists %0d", chain, lengths[chain], path, length);
+          failures++;
+        end
+      end
+    $fclose(file);
+    if (listed == 0) begin
+      $display("FAIL %s lists no chain", path);
+      return 1;
+    end
+    if (failures == 0)
+      $display("%0d chains as long as %s lists", listed, path);
+    return failures;
+  endfunction
+
   initial begin
     int lengths [CHAINS];
     int total = 0;
     int failures = 0;
+    string chain_file;
 
     for (int t = 0; t < CYCLES; t++) begin
       @(negedge clk);
@@ -113,6 +148,8 @@ module scan_shift_tb;
       total += lengths[chain];
     end
 
+    if (failures == 0 && $value$plusargs("chains=%s", chain_file))
+      failures += unlisted(lengths, chain_file);
     if (failures == 0 && total != SCAN_FLOPS) begin
       $display("FAIL chains hold %0d flops, the netlist has %0d besides %0d synchronizer flops",
                total, SCAN_FLOPS, `SYNC_FLOPS);

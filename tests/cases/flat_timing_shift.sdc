@@ -1,0 +1,6 @@
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name hclk -period 1000 [get_ports hclk]
+set_input_delay -clock clk -max 100 [get_ports {d scan_en}]
+set_input_delay -clock clk -min 100 [get_ports {d scan_en}]
+set_output_delay -clock clk -max 100 [get_ports q]
+set_output_delay -clock clk -min 0 [get_ports q]

@@ -48,3 +48,67 @@ $(ECO_DIR)/engine/synth.v: $(KEYS)/eco_synth.key $(PLATFORM_DONE)
 
 .PHONY: eco-synth
 eco-synth: $(ECO_DIR)/engine/synth.v
+
+# figures of the changed engine
+# Each figure reads the change's final files beside release 1.0's slice and
+# fails where one of them is missing. The results go to build/eco/figures.
+ECO_ENGINE := $(ECO_DIR)/engine
+ECO_FIGURES := $(ECO_DIR)/figures
+ECO_FLAT_FIGURES := $(foreach mode,$(FIGURE_MODES),$(foreach corner,$(FIGURE_CORNERS),eco-flat-timing-$(mode)-$(corner))) \
+	$(foreach corner,$(FIGURE_CORNERS),eco-clock-tree-$(corner))
+
+.PHONY: eco-figures eco-flat-timing eco-clock-tree eco-scan eco-four-state eco-four-state-rtl \
+	eco-four-state-netlist eco-targets $(ECO_FLAT_FIGURES)
+
+eco-figures: eco-flat-timing eco-clock-tree eco-scan eco-four-state eco-targets
+
+# flat timing and clock tree
+# Each corner takes sign-off's extraction of the changed engine at that
+# corner, with the same fallback as the released engine's figures.
+eco-flat-timing: $(filter eco-flat-timing-%,$(ECO_FLAT_FIGURES))
+eco-clock-tree: $(filter eco-clock-tree-%,$(ECO_FLAT_FIGURES))
+
+$(ECO_FLAT_FIGURES): eco-%:
+	@$(MAKE) --no-print-directory $* FIGURES_DIR=$(ECO_FIGURES) FLAT_ENGINE_NETLIST=$(ECO_ENGINE)/final.v \
+		FLAT_ENGINE_SPEF=$(or $(FLAT_ENGINE_SPEF),$(call flat_spef,engine_eco,$(lastword $(subst -, ,$*))))
+
+# scan shift, with every top chain as long as the change's chain file lists
+eco-scan: $(PLATFORM_DONE)
+	@mkdir -p $(ECO_FIGURES)
+	VERILATE='$(SCAN_SHIFT_VERILATE)' CELL_MODELS='$(CELL_MODELS)' THREADS=$(NUM_CORES) \
+	CHAIN_LIST=$(ECO_ENGINE)/scan_chains.txt $(ROOT)/flow/common/scan_shift.sh $(ECO_ENGINE)/final.v \
+		$(ROOT)/flow/engine/scan_shift_tb.sv $(PLATFORM_DIR) $(ECO_FIGURES)/scan_shift $(engine_BLOCK_NETLISTS) \
+		> $(ECO_FIGURES)/scan_shift.log 2>&1 || { tail -20 $(ECO_FIGURES)/scan_shift.log; exit 1; }
+	@grep -E '^(netlist|block|chain 39|[0-9]+ chains as long|scan shift)' $(ECO_FIGURES)/scan_shift.log
+
+# four-state simulation of the patched RTL and of the final netlists
+eco-four-state: eco-four-state-rtl eco-four-state-netlist
+
+eco-four-state-rtl eco-four-state-netlist: eco-%: $(ECO_SOURCE)/.done
+	@$(MAKE) --no-print-directory $* FIGURES_DIR=$(ECO_FIGURES) FOUR_STATE_SOURCE=$(ECO_SOURCE) \
+		FOUR_STATE_NETLISTS="$(ECO_ENGINE)/final.v $(BUILD)/slice/final.v"
+
+# floorplan, channel and scan targets
+eco-targets:
+	@$(MAKE) --no-print-directory targets-engine FIGURES_DIR=$(ECO_FIGURES) CHECK_DEF_engine=$(ECO_ENGINE)/final.def
+
+# hand-off of the changed engine
+# build/handoff/engine_eco holds the engine's set of files, made from the
+# change's final layout and its own sign-off run, under the engine's names.
+engine_eco_TOP := $(engine_TOP)
+engine_eco_SDC = $(engine_SDC)
+
+$(eval $(call handoff_rules,engine_eco,$(ECO_ENGINE),engine,1.1))
+$(eval $(call engine_handoff_rules,engine_eco,$(ECO_DIR)/pins))
+
+# edge pin tables of the changed engine, which sign-off holds equal to doc/pins
+ECO_PIN_TABLES := $(foreach edge,$(PIN_EDGES),$(ECO_DIR)/pins/engine_$(edge).csv)
+
+.PHONY: eco-pin-tables
+eco-pin-tables: $(ECO_PIN_TABLES)
+
+$(ECO_PIN_TABLES): $(ECO_DIR)/pins/engine_%.csv: $(ECO_ENGINE)/final.def $(ROOT)/scripts/pin_table.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(ROOT)/scripts/pin_table.py $< $* $@
+
+handoff: handoff-engine_eco

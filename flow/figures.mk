@@ -14,17 +14,21 @@ FIGURE_MODES := func shift
 figures: four-state vt-share flat-timing clock-tree targets cell-classes
 
 # four-state simulation from an all-unknown start
+# FOUR_STATE_SOURCE takes the RTL, macro models and testbench from another
+# copy of the sources.
 FOUR_STATE_NETLISTS ?= $(BUILD)/engine/synth.v $(BUILD)/slice/synth.v
+FOUR_STATE_SOURCE ?=
 
 four-state: four-state-rtl four-state-netlist
 
 four-state-rtl: $(PLATFORM_DONE)
 	SIMULATE='$(FOUR_STATE_SIMULATE)' CELL_MODELS='$(CELL_MODELS)' PLATFORM_DIR=$(PLATFORM_DIR) \
-		$(ROOT)/scripts/four_state.sh $(FIGURES_DIR)/four_state_rtl
+	FOUR_STATE_SOURCE=$(FOUR_STATE_SOURCE) $(ROOT)/scripts/four_state.sh $(FIGURES_DIR)/four_state_rtl
 
 four-state-netlist: $(PLATFORM_DONE)
 	SIMULATE='$(FOUR_STATE_SIMULATE)' CELL_MODELS='$(CELL_MODELS)' PLATFORM_DIR=$(PLATFORM_DIR) \
-		$(ROOT)/scripts/four_state.sh $(FIGURES_DIR)/four_state_netlist $(FOUR_STATE_NETLISTS)
+	FOUR_STATE_SOURCE=$(FOUR_STATE_SOURCE) $(ROOT)/scripts/four_state.sh $(FIGURES_DIR)/four_state_netlist \
+		$(FOUR_STATE_NETLISTS)
 
 # threshold flavors of the routed levels
 VT_SHARE_SLICE ?= $(BUILD)/slice/final.def
@@ -34,10 +38,11 @@ vt-share:
 	tclsh $(ROOT)/scripts/vt_share.tcl $(VT_SHARE_SLICE) $(VT_SHARE_ENGINE)
 
 # floorplan, utilization, channel and scan targets of the routed levels
+# CHECK_DEF_slice or CHECK_DEF_engine takes another DEF of a level.
 targets: $(foreach level,slice engine,targets-$(level))
 targets-%: $(PLATFORM_DONE)
 	@mkdir -p $(FIGURES_DIR)
-	@CHECK_LEVEL=$* CHECK_DEF=$(BUILD)/$*/final.def CHECK_STITCHED=1 \
+	@CHECK_LEVEL=$* CHECK_DEF=$(or $(CHECK_DEF_$*),$(BUILD)/$*/final.def) CHECK_STITCHED=1 \
 		$(LAYOUT_SCRIPT) $(ROOT)/scripts/check_targets.tcl > $(FIGURES_DIR)/targets_$*.log 2>&1; \
 	status=$$?; \
 	grep -E '^(pass|fail|FAIL)' $(FIGURES_DIR)/targets_$*.log; \
@@ -111,6 +116,12 @@ figures-trial: $(PLATFORM_DONE)
 		FLAT_ENGINE_NETLIST=$(TRIAL_DIR)/engine.v FLAT_ENGINE_SPEF=$(TRIAL_DIR)/engine.spef
 
 # bad inputs, each of which its script must refuse
+# The scan shift case has a clocked spare flop off the chains, which must
+# be counted.
+scan_shift_case = VERILATE='$(SCAN_SHIFT_VERILATE)' CELL_MODELS='$(CELL_MODELS)' THREADS=$(NUM_CORES) \
+	$(ROOT)/flow/common/scan_shift.sh $(ROOT)/tests/cases/scan_shift_clocked_spare.v \
+	$(ROOT)/flow/engine/scan_shift_tb.sv $(PLATFORM_DIR) $(FIGURES_DIR)/cases/scan_shift
+
 figures-cases: $(PLATFORM_DONE)
 	@mkdir -p $(FIGURES_DIR)/cases
 	! tclsh $(ROOT)/scripts/vt_share.tcl $(ROOT)/tests/cases/vt_share_unknown_cell.v $(VT_SHARE_ENGINE) \
@@ -132,4 +143,17 @@ figures-cases: $(PLATFORM_DONE)
 	! CLASSES_DATABASE=$(BUILD)/slice/final.odb CLASSES_NETLIST=$(ROOT)/tests/cases/cell_classes_split_line.v \
 		$(LAYOUT_SCRIPT) $(ROOT)/scripts/cell_classes.tcl > $(FIGURES_DIR)/cases/cell_classes.log 2>&1
 	grep -q "^FAIL cell_classes: cannot parse line" $(FIGURES_DIR)/cases/cell_classes.log
+	! $(scan_shift_case) > $(FIGURES_DIR)/cases/scan_shift.log 2>&1
+	grep -q "^FAIL chains hold 40 flops, the netlist has 41" $(FIGURES_DIR)/cases/scan_shift.log
+	! CHAIN_LIST=$(ROOT)/tests/cases/scan_shift_chains.txt $(scan_shift_case) > $(FIGURES_DIR)/cases/scan_shift_list.log 2>&1
+	grep -q "^FAIL chain 39: 1 flops, .* lists 2" $(FIGURES_DIR)/cases/scan_shift_list.log
+	! CHECK_LEVEL=slice CHECK_DEF=$(ROOT)/tests/cases/check_targets_clocked_spare.def CHECK_STITCHED=1 \
+		$(LAYOUT_SCRIPT) $(ROOT)/scripts/check_targets.tcl > $(FIGURES_DIR)/cases/check_targets.log 2>&1
+	grep -q "^fail scan_chains: lengths 1 1 1 1 for 5 scan flops" $(FIGURES_DIR)/cases/check_targets.log
+	! $(call flat_inputs,shift,slow) FLAT_SDC=$(ROOT)/tests/cases/flat_timing_shift.sdc \
+		FLAT_ENGINE_NETLIST=$(ROOT)/tests/cases/flat_timing_clocked_spare.v \
+		FLAT_ENGINE_SPEF=$(ROOT)/tests/cases/flat_timing_clocked_spare.spef \
+		FLAT_SLICE_NETLIST=$(ROOT)/tests/cases/flat_timing_slice.v FLAT_SLICE_SPEF=$(ROOT)/tests/cases/flat_timing_slice.spef \
+		$(LAYOUT_SCRIPT) $(ROOT)/scripts/flat_timing.tcl > $(FIGURES_DIR)/cases/flat_timing_spare.log 2>&1
+	grep -q "^FAIL flat_timing: shift at slow leaves 1 scan enable pins untimed" $(FIGURES_DIR)/cases/flat_timing_spare.log
 	@echo "every bad input was refused"

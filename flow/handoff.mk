@@ -12,14 +12,18 @@ kit_corner = $(subst slow,SS,$(subst typical,TT,$(subst fast,FF,$(1))))
 
 handoff: handoff-slice handoff-engine check-views
 
-# $(call handoff_rules,LEVEL) gives the files of build/handoff/LEVEL.
+# $(call handoff_rules,RUN[,LAYOUT,LEVEL,RELEASE]) gives the files of
+# build/handoff/RUN from the final database and GDS in LAYOUT (by default
+# build/RUN) and the parasitics of sign-off's run RUN. The constraints are
+# those of LEVEL (by default RUN), and the manifest names RELEASE if given.
 define handoff_rules
 $(1)_HANDOFF := $(HANDOFF_DIR)/$(1)
-$(1)_SIGNED := $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds \
+$(1)_LAYOUT := $(or $(2),$(BUILD)/$(1))
+$(1)_SIGNED := $$($(1)_LAYOUT)/final.odb $$($(1)_LAYOUT)/final.gds \
 	$(foreach corner,SS TT FF,$(BUILD)/signoff/$(1)/parasitics/$(corner).spef)
 $(1)_HANDOFF_FILES := $$(addprefix $$($(1)_HANDOFF)/$$($(1)_TOP),.gds .lef .v .pg.v \
 		$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach corner,SS TT FF,_$(corner).spef)) \
-	$$(addprefix $$($(1)_HANDOFF)/$(1)_,flow.sdc func.sdc shift.sdc)
+	$$(addprefix $$($(1)_HANDOFF)/$(or $(3),$(1))_,flow.sdc func.sdc shift.sdc)
 
 $(KEYS)/handoff_$(1).key: FORCE
 	@for file in $$($(1)_SIGNED); do \
@@ -29,17 +33,17 @@ $(KEYS)/handoff_$(1).key: FORCE
 
 $$($(1)_HANDOFF)/$$($(1)_TOP).gds: $(KEYS)/handoff_$(1).key
 	@mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/final.gds $$@
+	cp $$($(1)_LAYOUT)/final.gds $$@
 
 $$($(1)_HANDOFF)/$$($(1)_TOP).lef: $(KEYS)/handoff_$(1).key $(ROOT)/flow/common/write_abstract.tcl
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
-	DATABASE=$(BUILD)/$(1)/final.odb LEF=$$@ $(LAYOUT_SCRIPT) $(ROOT)/flow/common/write_abstract.tcl \
+	DATABASE=$$($(1)_LAYOUT)/final.odb LEF=$$@ $(LAYOUT_SCRIPT) $(ROOT)/flow/common/write_abstract.tcl \
 		> $(HANDOFF_WORK)/$(1)/abstract.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)/abstract.log; exit 1; }
 
 $$($(1)_HANDOFF)/$$($(1)_TOP).v $$($(1)_HANDOFF)/$$($(1)_TOP).pg.v &: $(KEYS)/handoff_$(1).key \
 		$(ROOT)/flow/common/write_netlists.tcl
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
-	DATABASE=$(BUILD)/$(1)/final.odb NETLIST=$$($(1)_HANDOFF)/$$($(1)_TOP).v \
+	DATABASE=$$($(1)_LAYOUT)/final.odb NETLIST=$$($(1)_HANDOFF)/$$($(1)_TOP).v \
 	NETLIST_SUPPLY=$$($(1)_HANDOFF)/$$($(1)_TOP).pg.v $(LAYOUT_SCRIPT) $(ROOT)/flow/common/write_netlists.tcl \
 		> $(HANDOFF_WORK)/$(1)/netlists.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)/netlists.log; exit 1; }
 
@@ -48,7 +52,7 @@ $$($(1)_HANDOFF)/$$($(1)_TOP).v $$($(1)_HANDOFF)/$$($(1)_TOP).pg.v &: $(KEYS)/ha
 # stream ports up to 17 ps from flat timing at FF.
 $$($(1)_HANDOFF)/$$($(1)_TOP)_%.lib: $(KEYS)/handoff_$(1).key $(ROOT)/flow/common/write_views.tcl
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
-	DATABASE=$(BUILD)/$(1)/final.odb SDC=$$($(1)_SDC) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$* \
+	DATABASE=$$($(1)_LAYOUT)/final.odb SDC=$$($(1)_SDC) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$* \
 	VIEW_SPEF=$(BUILD)/signoff/$(1)/parasitics/$$(call kit_corner,$$*).spef \
 	VIEW_LIBERTY=$$@ VIEW_WORK=$(HANDOFF_WORK)/$(1)/views_$$* $(LAYOUT_SCRIPT) $(ROOT)/flow/common/write_views.tcl \
 		> $(HANDOFF_WORK)/$(1)/views_$$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)/views_$$*.log; exit 1; }
@@ -57,12 +61,12 @@ $$($(1)_HANDOFF)/$$($(1)_TOP)_%.spef: $(KEYS)/handoff_$(1).key
 	@mkdir -p $$(@D)
 	cp $(BUILD)/signoff/$(1)/parasitics/$$*.spef $$@
 
-$$($(1)_HANDOFF)/$(1)_%.sdc: $(ROOT)/constraints/$(1)_%.sdc
+$$($(1)_HANDOFF)/$(or $(3),$(1))_%.sdc: $(ROOT)/constraints/$(or $(3),$(1))_%.sdc
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 $$($(1)_HANDOFF)/MANIFEST.txt: $$($(1)_HANDOFF_FILES) $(ROOT)/scripts/handoff_manifest.py FORCE
-	$(PYTHON_EXE) $(ROOT)/scripts/handoff_manifest.py $$($(1)_HANDOFF) $(BUILD)/signoff/$(1)/report.json $(ROOT)
+	$(PYTHON_EXE) $(ROOT)/scripts/handoff_manifest.py $$($(1)_HANDOFF) $(BUILD)/signoff/$(1)/report.json $(ROOT)$(if $(4), $(4))
 
 handoff-$(1): $$($(1)_HANDOFF)/MANIFEST.txt
 endef
@@ -70,11 +74,21 @@ endef
 $(eval $(call handoff_rules,slice))
 $(eval $(call handoff_rules,engine))
 
-# The engine's views read the slice's view of the same corner.
-$(foreach corner,$(HANDOFF_CORNERS),$(engine_HANDOFF)/lgu_engine_$(corner).lib): \
-	$(engine_HANDOFF)/lgu_engine_%.lib: $(slice_HANDOFF)/lgu_slice_%.lib
-$(foreach corner,$(HANDOFF_CORNERS),$(engine_HANDOFF)/lgu_engine_$(corner).lib): \
-	private export VIEW_BLOCK_LIBERTY = $(slice_HANDOFF)/lgu_slice_$*.lib
+# $(call engine_handoff_rules,RUN,PIN_TABLES) gives the rest of an engine's
+# hand-off: its views read the slice's view of the same corner, and its
+# edge pin tables come from PIN_TABLES, the folder of engine_*.csv.
+define engine_handoff_rules
+$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_HANDOFF)/lgu_engine_$(corner).lib): \
+	$$($(1)_HANDOFF)/lgu_engine_%.lib: $(slice_HANDOFF)/lgu_slice_%.lib
+$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_HANDOFF)/lgu_engine_$(corner).lib): \
+	private export VIEW_BLOCK_LIBERTY = $(slice_HANDOFF)/lgu_slice_$$*.lib
+
+$$($(1)_HANDOFF)/engine_%.csv: $(2)/engine_%.csv
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$$($(1)_HANDOFF)/MANIFEST.txt: $(foreach edge,$(PIN_EDGES),$$($(1)_HANDOFF)/engine_$(edge).csv)
+endef
 
 # pin tables of the engine's stream edges
 # doc/pins keeps the committed copies, which sign-off holds equal to these.
@@ -90,11 +104,7 @@ $(BUILD)/pins/engine_%.csv: $(BUILD)/engine/final.def $(ROOT)/scripts/pin_table.
 doc-pins: $(PIN_TABLES)
 	cp $^ $(ROOT)/doc/pins/
 
-$(engine_HANDOFF)/engine_%.csv: $(BUILD)/pins/engine_%.csv
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(engine_HANDOFF)/MANIFEST.txt: $(foreach edge,$(PIN_EDGES),$(engine_HANDOFF)/engine_$(edge).csv)
+$(eval $(call engine_handoff_rules,engine,$(BUILD)/pins))
 
 # engine's views against flat timing at SS and FF
 check-views: check-views-slow check-views-fast

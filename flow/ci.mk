@@ -13,8 +13,8 @@ CI_MUTANT_CORES ?= 4
 SIGNOFF ?= signoff
 
 # longest first
-CI_STEPS := engine-mutants slice-mutants slice-flow engine-bench slice-bench slice-equivalence \
-	slice-early engine-early slice-targets four-state top-benches
+CI_STEPS := engine-mutants eco-mutants slice-mutants slice-flow engine-bench slice-bench eco-bench slice-equivalence \
+	slice-early engine-early slice-targets four-state eco-top-benches top-benches
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -120,3 +120,18 @@ ci-four-state:
 # unit benches of the top's blocks
 ci-top-benches:
 	$(call ci_step,top-benches,$(MAKE) --no-print-directory -j 1 top-benches)
+
+# release 1.1: bench, coverage and mutants on the patched RTL, and the
+# changed register block's unit benches
+# Each step reads the patched copy of the sources, which is made once
+# ahead of them.
+ci-eco-bench: eco-source
+	$(call ci_step,eco-bench,$(SIGNOFF) run signoff/engine_eco.toml --only lock$(ci_comma)design$(ci_comma)bench$(ci_comma)coverage \
+		-j $(CI_SIGNOFF_CORES) --out $(CI_SIGNOFF)/eco-bench)
+
+ci-eco-mutants: eco-source
+	$(call ci_step,eco-mutants,$(SIGNOFF) run signoff/engine_eco.toml --only mutants \
+		-j $(CI_MUTANT_CORES) --out $(CI_SIGNOFF)/eco-mutants)
+
+ci-eco-top-benches: eco-source
+	$(call ci_step,eco-top-benches,$(MAKE) --no-print-directory -j 1 eco-top-benches)

@@ -23,5 +23,5 @@ signoff-engine: signoff-slice
 	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-eco: signoff-engine
-	$(MAKE) --no-print-directory -j 1 eco-source eco-synth eco-final eco-pins eco-scan
+	$(MAKE) --no-print-directory -j 1 eco-source eco-synth eco-final eco-pin-tables eco-scan
 	$(SIGNOFF) run signoff/engine_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

@@ -38,3 +38,5 @@ engine-18,engine,75f16b8,GDS (clean make signoff of f3dc263: PASS),41.1,0,4.2,0,
 release-1.0,both,75f16b8,release runs of f3dc263 (both PASS),,,,,,,release-1.0.rst
 engine_eco-01,engine (release 1.1 change),patched copy of 75f16b8,GDS (metal-only change on release 1.0: PASS),41.1,0,4.3,0,0,,engine_eco-01.rst
 ci-04,both,651551a,CI from a fresh clone (pass),,,,,,,ci-04.rst
+engine_eco-02,engine (release 1.1 change),patched copy of 75f16b8,GDS (clean make signoff of 651551a: PASS),41.1,0,4.3,0,0,,release-1.1.rst
+release-1.1,engine (release 1.1 change),patched copy of 75f16b8,release run of 651551a (PASS),,,,,,,release-1.1.rst

@@ -120,6 +120,17 @@ stream and AHB-Lite port (1,025 figures within 10 ps at SS and FF). The
 manifest describes the change's GDS as the layout flow's, while it is the
 flow's merge written again without time stamps.
 
+Cells left without work
+-----------------------
+
+A metal-only change removes no cell, so the gates that served only the old
+word enables stay. The inverted word enable of each half (the inverters
+``_23363_`` and ``_23356_`` and the buffers after them) now reaches no mux,
+and ``load_slew7196``, ``load_slew7336`` and ``load_slew7626`` drive only
+their own wire, which keeps its M5 piece and, where that piece has two vias
+down, closes a ring through it. They add leakage and a little load on the
+word enables, and no function.
+
 What was left out
 -----------------
 

@@ -124,9 +124,9 @@ Cells left without work
 -----------------------
 
 A metal-only change removes no cell, so the gates that served only the old
-word enables stay. The inverted word enable of each half (the inverters
-``_23363_`` and ``_23356_`` and the buffers after them) now reaches no mux,
-and ``load_slew7196``, ``load_slew7336`` and ``load_slew7626`` drive only
+word enables stay. The inverted word enable of each half now feeds only
+the OAI21 token gates, and the buffers ``load_slew7196``, ``load_slew7336``
+and ``load_slew7626``, which fed the muxes' A1 and B1 pins, drive only
 their own wire, which keeps its M5 piece and, where that piece has two vias
 down, closes a ring through it. They add leakage and a little load on the
 word enables, and no function.

@@ -36,8 +36,8 @@ markers and the timing step:
 
 * Byte select on A3 and the word enable on B1 of each mux, with the nets
   that had held wire cut back to their kept pins. A held wire of the old
-  B1 net ran over B1 of ``_23782_``, so the new enable had no way in
-  (DRT-0073).
+  B1 net ran over B1 of ``_23782_``, so the router found no way in for the new
+  enable.
 * The same, with every changed net routed anew and its held wire joined
   through temporary pins. One short was left at ``_23627_``, where four of
   the AO32's five pins then carried changed nets and only one M2 track

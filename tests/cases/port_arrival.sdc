@@ -1,0 +1,6 @@
+create_clock -name clk -period 909 [get_ports clk]
+create_clock -name hclk -period 2500 [get_ports hclk]
+set_input_delay -clock clk -max 100 [get_ports d]
+set_input_delay -clock clk -min 0 [get_ports d]
+set_output_delay -clock clk -max 100 [get_ports q]
+set_output_delay -clock clk -min 0 [get_ports q]

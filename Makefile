@@ -226,3 +226,9 @@ include $(ROOT)/flow/figures.mk
 include $(ROOT)/flow/signoff.mk
 include $(ROOT)/flow/handoff.mk
 include $(ROOT)/flow/eco.mk
+include $(ROOT)/flow/lp.mk
+include $(ROOT)/tools/power_test.mk
+include $(ROOT)/flow/lp_bench.mk
+include $(ROOT)/flow/lp_arrival.mk
+include $(ROOT)/flow/lp_figures.mk
+include $(ROOT)/flow/lp_release.mk

@@ -16,9 +16,15 @@ import sys
 
 MANIFEST = "MANIFEST.txt"
 
+# GDS of a release whose layout the flow did not write in full
+RELEASE_GDS = {
+    "1.1": "the layout flow's merge of the change's final.def with the slices, written again without time stamps (eco/write_gds.py)",
+}
+
 # what each file is made from, first match
 SOURCES = [
     ("*.gds", "final.gds of the layout flow, the engine's with the slices merged"),
+    ("scan_chains.txt", "the layout's chain list, each chain's flops from scan_in to scan_out"),
     ("*.lef", "abstract of final.odb (flow/common/write_abstract.tcl)"),
     ("*_slow.lib", "final.odb with sign-off's SS parasitics (flow/common/write_views.tcl)"),
     ("*_typical.lib", "final.odb with sign-off's TT parasitics (flow/common/write_views.tcl)"),
@@ -75,6 +81,8 @@ def main():
         if name == MANIFEST or not os.path.isfile(path):
             continue
         made = next((text for pattern, text in SOURCES if fnmatch.fnmatch(name, pattern)), None)
+        if fnmatch.fnmatch(name, "*.gds") and release in RELEASE_GDS:
+            made = RELEASE_GDS[release]
         if made is None:
             fail(f"no source known for {path}")
         rows.append((name, os.path.getsize(path), digest(path), made))

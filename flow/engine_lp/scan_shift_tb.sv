@@ -1,0 +1,1 @@
+../engine/scan_shift_tb.sv

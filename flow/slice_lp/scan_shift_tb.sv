@@ -1,0 +1,1 @@
+../slice/scan_shift_tb.sv

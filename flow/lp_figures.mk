@@ -31,7 +31,7 @@ route_log = $(BUILD)/flow_$(1)/logs/asap7/$(1)/base/5_1_grt.log
 define cure_run
 	CURE_LOG=$(2) CURE_BEFORE=$(BUILD)/$(1)/cts.odb CURE_AFTER=$(BUILD)/$(1)/route.odb \
 	CURE_NETS=$(if $(filter $(2),$(call route_log,$(1))),$(FIGURES_DIR)/cure_nets_$(1).tsv) \
-		$($(1)_ORFS) run RUN_SCRIPT=$(ROOT)/scripts/cure_classes.tcl RUN_LOG_NAME_STEM=cure_classes \
+		$($(1)_ORFS) run RUN_SCRIPT=$(ROOT)/tools/cure_classes.tcl RUN_LOG_NAME_STEM=cure_classes \
 		> $(3) 2>&1
 endef
 
@@ -59,4 +59,7 @@ lp-figures-cases:
 	grep -q "^FAIL cure_classes: no repair_design in" $(FIGURES_DIR)/cases/cure_classes.log
 	! $(call cure_run,engine,$(call route_log,slice),$(FIGURES_DIR)/cases/cure_classes_level.log)
 	grep -q "^FAIL cure_classes: .* instances, the step read" $(FIGURES_DIR)/cases/cure_classes_level.log
+	sed 's/RSZ-9972\] Found 9926 /RSZ-9972] Found 9925 /' $(call route_log,engine) > $(FIGURES_DIR)/cases/cure_classes_flagged.log
+	! $(call cure_run,engine,$(FIGURES_DIR)/cases/cure_classes_flagged.log,$(FIGURES_DIR)/cases/cure_classes_flagged_run.log)
+	grep -q "^FAIL cure_classes: the replay found 9926 nets to cure, the step 9925" $(FIGURES_DIR)/cases/cure_classes_flagged_run.log
 	@echo "every bad input was refused"

@@ -13,8 +13,9 @@ CI_MUTANT_CORES ?= 4
 SIGNOFF ?= signoff
 
 # longest first
-CI_STEPS := engine-mutants eco-mutants slice-mutants slice-flow engine-bench slice-bench eco-bench slice-equivalence \
-	slice-early engine-early slice-targets four-state eco-top-benches top-benches
+CI_STEPS := engine-mutants eco-mutants lp-mutants slice-mutants slice-flow engine-bench slice-bench eco-bench lp-bench \
+	slice-equivalence slice-early engine-early slice-targets four-state eco-top-benches lp-top-benches top-benches \
+	lp-idle-bytes
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -135,3 +136,19 @@ ci-eco-mutants: eco-source
 
 ci-eco-top-benches: eco-source
 	$(call ci_step,eco-top-benches,$(MAKE) --no-print-directory -j 1 eco-top-benches)
+
+# release 1.2: bench, coverage and mutants on its copy of the sources, its
+# unit benches, and its new bench cases on release 1.1's RTL
+ci-lp-bench: lp-source
+	$(call ci_step,lp-bench,$(SIGNOFF) run signoff/engine_lp.toml --only lock$(ci_comma)design$(ci_comma)bench$(ci_comma)coverage \
+		-j $(CI_SIGNOFF_CORES) --out $(CI_SIGNOFF)/lp-bench)
+
+ci-lp-mutants: lp-source
+	$(call ci_step,lp-mutants,$(SIGNOFF) run signoff/engine_lp.toml --only mutants \
+		-j $(CI_MUTANT_CORES) --out $(CI_SIGNOFF)/lp-mutants)
+
+ci-lp-top-benches: lp-source
+	$(call ci_step,lp-top-benches,$(MAKE) --no-print-directory -j 1 lp-top-benches)
+
+ci-lp-idle-bytes: eco-source
+	$(call ci_step,lp-idle-bytes,$(MAKE) --no-print-directory -j 1 lp-idle-bytes-1.1)

@@ -95,3 +95,9 @@ $(BUILD)/engine_lp/final.gds: $(wildcard $(BUILD)/slice_lp/final.gds)
 # the power test's VCD is made ahead of the placement that reads it
 $(KEYS)/slice_lp_place.key: $(LP_DIR)/power_test/slice_ports.vcd
 $(KEYS)/engine_lp_place.key: $(LP_DIR)/power_test/engine_ports.vcd
+
+# unit benches of the register block, with release 1.2's cases
+.PHONY: lp-top-benches
+lp-top-benches: $(LP_SOURCE)/.done
+	$(MAKE) --no-print-directory -C $(ROOT)/tests/top RTL=$(LP_SOURCE)/rtl KIT=$(LP_SOURCE)/tb/kit \
+		BENCHES=$(LP_SOURCE)/tests/top BUILD=$(LP_DIR)/top_tests

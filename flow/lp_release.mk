@@ -20,7 +20,7 @@ $(LP_PIN_TABLES): $(BUILD)/engine_lp/pins/engine_%.csv: $(BUILD)/engine_lp/final
 # sign-off of both levels
 signoff-lp: signoff-engine_lp
 
-signoff-slice_lp:
+signoff-slice_lp: signoff-eco
 	$(MAKE) --no-print-directory -j 1 slice_lp-final slice_lp-views slice_lp-scan
 	$(SIGNOFF) run signoff/slice_lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
@@ -30,7 +30,7 @@ signoff-engine_lp: signoff-slice_lp
 
 # the project's own figures of both levels, as release 1.0 measures them
 lp-figures: lp-flat-timing lp-clock-tree lp-targets lp-vt-share lp-cell-classes lp-four-state lp-scan-hops \
-	lp-port-arrival lp-power-classes lp-cure-classes
+	lp-port-arrival lp-power-classes lp-cure-classes release-1.0-classes
 
 LP_FLAT_FIGURES := $(foreach mode,$(FIGURE_MODES),$(foreach corner,$(FIGURE_CORNERS),lp-flat-timing-$(mode)-$(corner))) \
 	$(foreach corner,$(FIGURE_CORNERS),lp-clock-tree-$(corner))
@@ -68,10 +68,10 @@ lp-scan: $(PLATFORM_DONE) $(BUILD)/engine_lp/final.odb
 	@grep -E '^(netlist|block|chain 39|[0-9]+ chains as long|scan shift)' $(LP_FIGURES)/scan_shift.log
 
 # scan hops on the final trees at FF
-# Repair after the reorder resizes flops and changes their threshold
-# voltage, which moves leaf arrivals by up to about 2.5 ps, so a hop is
-# judged late only beyond that.
-LP_HOPS_TOLERANCE := 2.5
+# Repair and driver sizing after the reorder resize flops and change their
+# threshold voltage, which moves leaf arrivals by up to about 3 ps, so a hop
+# is judged late only beyond 3.5 ps.
+LP_HOPS_TOLERANCE := 3.5
 
 lp-scan-hops: $(foreach run,$(LP_RUNS),lp-scan-hops-$(run))
 lp-scan-hops-%: $(PLATFORM_DONE)
@@ -82,14 +82,18 @@ lp-scan-hops-%: $(PLATFORM_DONE)
 	status=$$?; grep -E '^(FIGURE|PASS|FAIL)' $(LP_FIGURES)/scan_hops_$*.log; exit $$status
 
 lp-port-arrival:
-	@$(MAKE) --no-print-directory port-arrival-engine_lp FIGURES_DIR=$(LP_FIGURES) \
-		$(if $(wildcard $(BUILD)/signoff/engine_lp/parasitics/SS.spef),PORT_ARRIVAL_SPEF=$(BUILD)/signoff/engine_lp/parasitics)
+	@$(MAKE) --no-print-directory port-arrival-engine_lp FIGURES_DIR=$(LP_FIGURES)
 
 lp-power-classes:
 	@$(MAKE) --no-print-directory power-classes-slice_lp power-classes-engine_lp FIGURES_DIR=$(LP_FIGURES)
 
 lp-cure-classes:
 	@$(MAKE) --no-print-directory cure-classes-engine_lp FIGURES_DIR=$(LP_FIGURES)
+
+# release 1.0's figures by class, which release 1.2 is judged against
+.PHONY: release-1.0-classes
+release-1.0-classes:
+	@$(MAKE) --no-print-directory power-classes-slice power-classes-engine cure-classes-engine
 
 # hand-off
 # The constraints of 1.2's flow stand under the level's own names, beside

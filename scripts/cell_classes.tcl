@@ -71,6 +71,7 @@ set name_classes {
     {hold buffers}                {hold*}
     {port buffers}                {input* output*}
     {scan port buffers}           {scan_in_buffer_* scan_out_buffer_*}
+    {scan enable tree}            {scan_enable_buffer_*}
 }
 set classes [dict create]
 set examples [dict create]

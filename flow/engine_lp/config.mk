@@ -1,10 +1,11 @@
 # release 1.2 engine: release 1.0's floorplan, grid and tree on release
 # 1.2's slices, with the settings below in place of 1.0's
 export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
-SLICE_LEF ?= $(PROJECT_ROOT)/build/slice_lp/lgu_slice.lef
-export SLICE_LIB_SLOW ?= $(PROJECT_ROOT)/build/slice_lp/lgu_slice_slow.lib
-SLICE_LIB_FAST ?= $(PROJECT_ROOT)/build/slice_lp/lgu_slice_fast.lib
-SLICE_GDS ?= $(PROJECT_ROOT)/build/slice_lp/final.gds
+# set outright, since the project's make exports release 1.0's slice views
+SLICE_LEF = $(PROJECT_ROOT)/build/slice_lp/lgu_slice.lef
+export SLICE_LIB_SLOW = $(PROJECT_ROOT)/build/slice_lp/lgu_slice_slow.lib
+SLICE_LIB_FAST = $(PROJECT_ROOT)/build/slice_lp/lgu_slice_fast.lib
+SLICE_GDS = $(PROJECT_ROOT)/build/slice_lp/final.gds
 include $(PROJECT_ROOT)/flow/engine/config.mk
 export ENGINE_LP_FLOW = $(PROJECT_ROOT)/flow/engine_lp
 export COMMON_FLOW = $(PROJECT_ROOT)/flow/common
@@ -25,11 +26,12 @@ export PRE_GLOBAL_PLACE_TCL = $(ENGINE_LP_FLOW)/stage_start.tcl
 export PRE_RESIZE_TCL = $(ENGINE_LP_FLOW)/stage_start.tcl
 
 # scan_en on a balanced tree after the stitch
-# BUFx8 into twelve enables gives edges of 55 to 60 ps at SS, about the
-# edge at which the repair after global routing would buffer the nets again.
+# BUFx8 into fourteen enables gives edges of about 60 ps at SS, just over
+# the edge at which the repair after global routing buffers a net again,
+# which it then does on a few of them.
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_LP_FLOW)/global_place_end.tcl
 export ENABLE_TREE_BUFFER = BUFx8_ASAP7_75t_R
-export ENABLE_TREE_FANOUT = 12
+export ENABLE_TREE_FANOUT = 14
 export ENABLE_TREE_REACH = 30
 
 # clock tree, then the chains reordered on it ahead of timing repair
@@ -38,10 +40,10 @@ export POST_CTS_TCL = $(ENGINE_LP_FLOW)/clock_tree_repair.tcl
 export SCAN_MIN_LENGTH = 285
 export SCAN_MAX_LENGTH = 1162
 
-# design repair with a fifth of each slew limit in hand
+# design repair with a quarter of each slew limit in hand
 # Edges sharpened at placement leave the repair after global routing fewer
 # nets to buffer against switching neighbours.
-export SLEW_MARGIN = 20
+export SLEW_MARGIN = 25
 
 # drivers sized on a trial route at the end of the tree stage, which does
 # not see the routing stage's layer settings

@@ -290,3 +290,91 @@ as first written.
        is gated by ``hresetn``.
      - Bench runs ``byte_writes`` and ``byte_reset``; ``equiv`` and
        ``rtl`` on the patched RTL.
+
+Release 1.2 plan review
+-----------------------
+
+Release 1.2 lays out release 1.1's function again to take back area and
+power. One reviewer with no part in the plan read the requirements, the
+plan's release 1.2 section as first written, the released run records,
+constraints and sign-off configurations, and reported five faults. The
+findings R11-1 to R11-3 were left open by release 1.1 and are closed in the
+same work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PR-1
+     - Scan hops sent to the leaf clocked later eat hold. Release 1.0's
+       worst flat hold (+4.3 ps at FF) is such a hop, 38.8 ps of clock
+       later with no cell between, and hold repair would put the buffers
+       back.
+     - high
+     - Each chain is reordered on the built and balanced tree, so that a
+       hop stays on its leaf or goes to a flop clocked no later than its
+       source at FF.
+     - ``lp-scan-hops``: no hop later than 3.5 ps on another leaf, hold
+       buffers on scan inputs 164 in the top (3,524 in release 1.0) and
+       13 in the slice; flat hold at FF in both modes; ``lp-scan``.
+   * - PR-2
+     - Taking the router's cure off clocked nets at the slices on the
+       strength of timing windows, which no check computes, leaves a risk
+       that sign-off, which grounds coupling, cannot see.
+     - high
+     - The cure stays on with release 1.0's settings. Its count falls only
+       because edges are sharper when it looks: slew margin in the design
+       repair and drivers sized one step up. No class loses its cure, so
+       no coupling script is needed.
+     - ``cure-classes-engine`` and ``cure-classes-engine_lp``: nets cured
+       by class before and after (9,942 and 5,476).
+   * - PR-3
+     - A 23.0 mW slice and a 190.0 mW engine leave 6.0 mW for a top that
+       drew 9.7, so both level goals could pass while the engine misses.
+     - high
+     - Slice at most 22.6 mW and top at most 9.0 mW, which add to at most
+       190.0; macros are charged 1.8 mW each whatever the RTL does.
+     - Sign-off power of ``slice_lp`` and ``engine_lp``; the top's share
+       from ``power-classes-engine_lp``.
+   * - PR-4
+     - Recovering threshold voltage down to the slice's own zero spends
+       the 14 ps that the slice loses to the top's clock in flat timing.
+     - high
+     - ``slice_lp`` repairs with 15 ps of setup and 8 ps of hold in hand;
+       flat timing is checked on the engine.
+     - ``lp-flat-timing`` on the routed engine; ``figures-trial`` on a
+       placed one.
+   * - PR-5
+     - Neighbours are clocked at release 1.0's mean arrival at the port
+       registers, and a rebuilt tree can move it while every check passes;
+       reordered chains need new patterns.
+     - medium
+     - The mean arrival at the port registers stays within 10 ps (clk)
+       and 25 ps (hclk) of release 1.0's at SS, TT and FF; the chain lists
+       are handed off.
+     - ``lp-port-arrival``; ``scan_chains.txt`` in the hand-off.
+   * - R11-1
+     - No run aimed a byte write with ``htrans`` IDLE or BUSY at the token
+       table.
+     - medium
+     - Directed run ``byte_idle`` and a unit bench case; release 1.1's RTL
+       passes both, so no RTL change was needed.
+     - ``lp-idle-bytes-1.1`` on release 1.1's RTL; ``byte_idle`` in the
+       bench of ``engine_lp`` and ``slice_lp``.
+   * - R11-2
+     - The hand-off manifest called release 1.1's GDS the layout flow's.
+     - low
+     - The manifest names it the flow's merge of the change's DEF, written
+       again without time stamps.
+     - ``handoff-engine_eco`` manifest.
+   * - R11-3
+     - Release 1.1's worst paths came from an earlier run, not the
+       release run.
+     - low
+     - ``make signoff`` runs ``make eco-change-timing``.
+     - A clean ``make signoff``.

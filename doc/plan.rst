@@ -455,6 +455,91 @@ both corners on the flow's extraction, and fails on a miss of setup, hold,
 slew or capacitance. The GDS is merged by the flow and written without
 time stamps.
 
+Release 1.2 layout
+------------------
+
+Release 1.2 is release 1.1's function laid out again at both levels, to
+take back the area and power that the 1.0 layout spent on its own settings.
+Its sources are the released RTL, model and benches with ``eco/*.patch``
+and then ``lp/*.patch`` applied to a copy under ``build/lp/source``. The
+outline, pins and pin order, clocks, modes, macros, floorplan, power grid,
+clock structure and chain count are release 1.0's. The slice's netlist is
+1.0's netlist: its synthesis reads 1.0's constraints, so that the outline
+that the floorplan derives from the cell area stays as it is. The levels are
+``slice_lp`` and ``engine_lp``, with settings in ``flow/slice_lp`` and
+``flow/engine_lp`` and flow constraints of their own.
+
+.. list-table:: What release 1.2 changes in the layout
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - item
+     - 1.0
+     - 1.2
+   * - power in the layout steps
+     - not priced
+     - priced from placement on the ports of the bench run ``stalls``
+       (seed 2), 2,048 clk cycles from the first weight beat, with
+       registers drawn together on their clock
+   * - scan chains
+     - stitched by location after placement
+     - reordered on the built tree ahead of timing repair
+   * - ``scan_en``
+     - timed within one core period, tree left to the repairs
+     - timed on the shift budget, balanced tree built after the stitch
+       (top)
+   * - macro clocks (slice)
+     - buffer fed two levels above the leaf
+     - fed three levels above the leaf
+   * - slice repair margins
+     - setup 0 ps, hold 8 ps
+     - setup 15 ps, hold 8 ps
+   * - slice port buffers
+     - as the repair leaves them
+     - held at ``BUFx2`` once placed
+   * - top design repair
+     - no slew margin
+     - 25% slew margin, drivers of slow nets sized one step up on a trial
+       route after the tree
+
+Power is measured on the workload, and the layout must not tune itself to
+that run, so it prices the ``stalls`` run, the only other run that streams
+whole tiles. Its window holds the first tile's base pass at full rate, the
+gather, part of the up-projection and the register writes that queue the
+next run, ahead of the stalls that the run adds later.
+
+A scan hop into a flop that is clocked later than its source takes a hold
+buffer. Once the tree is built and balanced, each chain is ordered again so
+that every hop stays on one clock leaf or goes to a flop whose late arrival
+at FF is no later than its source's. Each domain's flops are split into its
+chains by area, leaves follow in falling arrival within a chain, and flops
+within a leaf follow a short path. Chain count, ports, domains and lengths
+are 1.0's (the hclk chain holds release 1.1's three flops, 288 in all).
+
+``scan_en`` is held at 0 in the functional mode, so its tree is timed as
+sign-off times it in shift: launched on either clock with half the 10 ns
+shift period. ``set_max_delay`` of one shift period from the port replaces
+the single-cycle check, and the hold check stays at the launch edge. In the
+top the tree is rebuilt after the stitch, with ``BUFx8`` cells of 14 loads
+at most, grouped by place within a 30 um span, every enable at the same
+depth. ``test_mode`` and the reset keep 1.0's constraints.
+
+The slice's macros have about 50 ps of hold at their inputs and more than
+200 ps of setup in hand on the write side, while their read side has some
+490 ps at SS. Clocking them one buffer stage ahead of the registers around
+them takes most hold buffers off their inputs. The slice keeps 15 ps of
+setup and 8 ps of hold in its repair, because it loses up to 14 ps of setup
+and a few ps of hold to the top's clock in flat timing.
+
+The router's repair after global routing buffers every net among the slices
+whose edge at its loads is slower than about 55 ps at SS, against
+switching neighbours. This cure stays on with 1.0's settings, so its count
+falls only where edges are already sharp when it looks: the design repair
+keeps a quarter of each slew limit in hand, and at the end of the tree stage
+each driver of a slow net is given the next size of its own cell on a trial
+route. Nothing takes the cure off any net, so reset, ``scan_en`` and
+``test_mode`` keep it, and no coupling check is needed.
+
 Clocks, resets and modes
 ------------------------
 

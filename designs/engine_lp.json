@@ -79,9 +79,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/engine/config.mk",
+    "config": "flow/engine_lp/config.mk",
     "sdc": [
-      "constraints/engine_flow.sdc"
+      "constraints/engine_lp_flow.sdc"
     ]
   },
   "goal": {

@@ -67,9 +67,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/slice/config.mk",
+    "config": "flow/slice_lp/config.mk",
     "sdc": [
-      "constraints/slice_flow.sdc"
+      "constraints/slice_lp_flow.sdc"
     ]
   },
   "goal": null,

@@ -186,6 +186,56 @@ flops take the register block's ``hclk`` leaf and join chain 39, which
 grows from 285 to 288 flip-flops, so a chip's test patterns for that chain
 must be regenerated. Chains 0 to 38 are unchanged.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's function laid out again at both levels, and
+the chip takes it in place of release 1.1 from ``build/handoff/slice_lp``
+and ``build/handoff/engine_lp``. Every view changes: the GDS, the LEF
+abstracts of both levels (same outline, pins and blockages), the Liberty
+views, the netlists, the SPEF and the flow's constraints. The function at
+the pins is release 1.1's, and the outline, pins, pin order and edge pin
+tables are release 1.0's, which the engine's sign-off holds equal to
+``doc/pins``. The sign-off modes' constraints are unchanged.
+
+The mean clock arrival at the port registers moves as below (port-arrival
+figure on release 1.2's engine, OpenROAD's extraction). The neighbours'
+registers follow it as in the section on clocks.
+
+.. list-table:: Mean clock arrival at the port registers, release 1.2
+   :header-rows: 1
+
+   * - corner
+     - ``clk``
+     - change from 1.0
+     - ``hclk``
+     - change from 1.0
+   * - SS
+     - 416.2 ps
+     - -9.8 ps
+     - 111.0 ps
+     - -19.0 ps
+   * - TT
+     - 309.9 ps
+     - -8.1 ps
+     - 75.8 ps
+     - -14.2 ps
+   * - FF
+     - 250.0 ps
+     - -7.0 ps
+     - 56.3 ps
+     - -11.7 ps
+
+Every scan chain is ordered anew, so the chip's scan patterns must be
+generated again from the chain lists of the hand-off (``scan_chains.txt``
+of each level, each chain's flip-flops from ``scan_in`` to ``scan_out``).
+Chain count, ports, clock domains and lengths are unchanged, chain 39 at
+288 flip-flops as in release 1.1.
+
+``scan_en`` is timed in the layout against the shift budget, half the
+10 ns shift period, as sign-off times it; the chip's tester must not
+change it in the functional mode, where the block takes it as held at 0.
+
 Not analysed or not signed off
 ------------------------------
 

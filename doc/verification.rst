@@ -136,10 +136,39 @@ change's sign-off (engine_eco-01) measures coverage and mutants on the
 patched copy with the same bars: every line and branch (626 lines and 243
 branches), 29 of 30 mutants over all modules and 20 of 20 in control. The
 survivor is the weight buffer's third entry written on every push, the
-same one as release 1.0's and for the same reason. Byte writes with
-``hsel`` and ``hready`` high but ``htrans`` idle or busy come only from the
-random idle driver, which never makes them transfers; no run aims them at
-the table.
+same one as release 1.0's and for the same reason.
+
+Release 1.2
+-----------
+
+Release 1.2's bench is release 1.1's with one directed run, ``byte_idle``
+(seed 11), added by ``lp/tb.patch``. Every transfer of the bench now carries
+its own ``htrans``, and the bench's expected register values take a write
+only when ``htrans[1]`` is high. The run sends, for each token, byte,
+halfword and word writes with ``htrans`` IDLE and BUSY and data that would
+change the entry, before and after real writes and with the data phase of
+one overlapping the address phase of the other, a byte burst of NONSEQ,
+BUSY and SEQ that wraps in the table and ends with BUSY, and an idle START
+that must leave STATUS at 0. Each word is read back in the next address
+phase, and a run then follows whose results show that the core took only
+the real entries. The unit bench gains the same case
+(``lp/unit_bench.patch``). The ten earlier runs keep their stimulus.
+
+Release 1.1's RTL passes the new run and the unit case
+(``make lp-idle-bytes-1.1``), so release 1.2 needs no RTL change. The run
+was seen to fail on copies of the register block that take an idle or busy
+byte write:
+
+.. code-block:: text
+
+   byte write taken without htrans[1]: ERROR 57.5 ns cycle 63: hrdata 0a04010f, model 0a04018f
+   busy byte write taken:              ERROR 100.0 ns cycle 110: hrdata 0a08888f, model 0a088888
+   busy START taken:                   ERROR 42.5 ns cycle 46: hrdata 00000003, model 00000000
+   unit bench:                         FAIL TOKENS0 after an idle byte write to token 0: got 8584030d, expected 85840382
+
+Sign-off of ``engine_lp`` and ``slice_lp`` runs the eleven runs on release
+1.2's copy and on its final netlists, with coverage and mutants at the same
+bars (``runs/engine_lp-01.rst``).
 
 Own checks
 ----------

@@ -163,3 +163,8 @@ release-checksums:
 release-checksums-cases:
 	! $(PYTHON_EXE) $(ROOT)/scripts/release_checksums.py $(RELEASE_1_0) 'slice ``final.def``' $(BUILD)/engine/final.def
 	! $(PYTHON_EXE) $(ROOT)/scripts/release_checksums.py $(RELEASE_1_0) 'slice ``final.odb``' $(BUILD)/slice/final.def
+
+# picture of release 1.2's routed engine
+doc/images/engine_lp.png: $(BUILD)/engine_lp/final.def
+	DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$(ROOT)/$@ EXTRA_LEFS='$(LP_SLICE_LEF)' \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(ROOT)/flow/engine/picture.tcl

@@ -43,6 +43,17 @@ $(LP_FLAT_FIGURES): lp-%:
 		FLAT_ENGINE_SPEF=$(call flat_spef,engine_lp,$(lastword $(subst -, ,$*))) \
 		FLAT_SLICE_SPEF=$(call flat_spef,slice_lp,$(lastword $(subst -, ,$*)))
 
+# flat timing of the engine after its tree, before its routing, on the
+# routed slice, with estimated parasitics of the top
+# The estimate leaves the spare cells' tie nets without parasitics, which
+# the flat timing refuses, so this target fails on any database with
+# spares, release 1.0's too, and stays out of lp-figures.
+.PHONY: lp-figures-trial
+lp-figures-trial:
+	@$(MAKE) --no-print-directory figures-trial FIGURES_DIR=$(LP_FIGURES) TRIAL_DATABASE=$(BUILD)/engine_lp/cts.odb \
+		SLICE_LIB_SLOW=$(LP_SLICE_LIB_SLOW) FLAT_SLICE_NETLIST=$(BUILD)/slice_lp/final.v \
+		FLAT_SLICE_SPEF=$(call flat_spef,slice_lp,slow)
+
 lp-targets:
 	@$(MAKE) --no-print-directory targets FIGURES_DIR=$(LP_FIGURES) \
 		CHECK_DEF_slice=$(BUILD)/slice_lp/final.def CHECK_DEF_engine=$(BUILD)/engine_lp/final.def

@@ -40,3 +40,6 @@ engine_eco-01,engine (release 1.1 change),patched copy of 75f16b8,GDS (metal-onl
 ci-04,both,651551a,CI from a fresh clone (pass),,,,,,,ci-04.rst
 engine_eco-02,engine (release 1.1 change),patched copy of 75f16b8,GDS (clean make signoff of 651551a: PASS),41.1,0,4.3,0,0,,release-1.1.rst
 release-1.1,engine (release 1.1 change),patched copy of 75f16b8,release run of 651551a (PASS),,,,,,,release-1.1.rst
+classes-1.0,both,75f16b8,release 1.0 rebuilt (checksums equal); power by class and nets cured by class,,,,,,,classes-1.0.rst
+slice_lp-01,slice (release 1.2),patched copy of 75f16b8,GDS (sign-off: power goal missed; 27 checks passed),37.7,0,10.4,0,0,1810.9,slice_lp-01.rst
+engine_lp-01,engine (release 1.2),patched copy of 75f16b8,GDS (sign-off: power goal missed through the slice; 28 checks passed),52.1,0,9.7,0,0,5471.7,engine_lp-01.rst

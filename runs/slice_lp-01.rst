@@ -108,3 +108,50 @@ stands in ``signoff/pending``. Macros are charged 15.56 mW and registers
 2.59 mW whatever the layout does, so the layout works on the remaining
 5.0 mW, of which 7% would be needed. The 15 ps setup margin keeps about
 500 rebuffers, which no recovery could take back.
+
+A further layout after the sign-off
+-----------------------------------
+
+Later trials on a copy of the project, with the same margins, netlist and
+chain reorder, found three more causes and met the goal narrowly on a
+sign-off power run (``--only power``) of the copy; they are not in the
+committed flow, which the clean run of ``runs/release-1.2.rst`` built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change, added in turn
+     - window power (mW)
+     - clock, hold, rebuffer cells
+     - sign-off power
+   * - signed-off slice_lp-01
+     - 8.08
+     - 114, 266, 523
+     - 22.937 mW
+   * - clock gates held at x4 or below (the tree sized lane gates up to
+       ``ICGx8DC``, whose clock pin is 5.9 fF against 2.2 fF)
+     - 7.93
+     - 127, 470, 519
+     - 
+   * - and the tree built to a leaf load ratio of 1.0 (register clock power
+       is flat over clock slews of 20 to 80 ps)
+     - 7.76
+     - 74, 238, 486
+     - 
+   * - and ``BUFx6f`` macro clock buffers
+     - 7.74
+     - 74, 197, 517
+     - 22.601 mW
+   * - and hold repair at global routing only where hold is missed, as the
+       post-route ECO repairs it
+     - 7.72
+     - 74, 28, 517
+     - 22.577 mW
+
+The last layout routed with no marker; its setup at SS reads 39.8 ps and
+hold at FF 8.1 ps on the project's own extraction (2.5 ps less hold than
+slice_lp-01), and clock-pin slew at TT rises from 26 to 44 ps against the
+60 ps limit. It was not signed off in full, nor built into the engine, in
+this work. Over placement seeds 1 to 4 its window power stays within 7.72
+to 7.84 mW, where the committed settings swing from 7.99 to 8.33 mW with the
+hold buffers of the macros' write data (266 to 1,174).

@@ -190,8 +190,10 @@ Release 1.2
 -----------
 
 Release 1.2 is release 1.1's function laid out again at both levels, and
-the chip takes it in place of release 1.1 from ``build/handoff/slice_lp``
-and ``build/handoff/engine_lp``. Every view changes: the GDS, the LEF
+the chip is to take it in place of release 1.1 from
+``build/handoff/slice_lp`` and ``build/handoff/engine_lp``. Its sign-off is
+still open on power (``runs/release-1.2.rst``), so it is not yet
+released. Every view changes: the GDS, the LEF
 abstracts of both levels (same outline, pins and blockages), the Liberty
 views, the netlists, the SPEF and the flow's constraints. The function at
 the pins is release 1.1's, and the outline, pins, pin order and edge pin

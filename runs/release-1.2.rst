@@ -31,6 +31,16 @@ scan shift (40 chains, 27,366 flops, with release 1.2's chain list), release
 at FF, now from this run), release 1.2's scan hops, port-register arrival,
 power and cured nets by class, and release 1.0's class figures.
 
+The release runs were then made in the same folder, and both fail where
+the sign-off is open, as the release bars allow nothing open:
+
+.. code-block:: text
+
+   signoff run signoff/slice_lp.toml --release
+   SIGNOFF FAIL slice_lp (not signed off): 27 passed; failed: goals
+   signoff run signoff/engine_lp.toml --release
+   SIGNOFF FAIL engine_lp (not signed off): 28 passed; failed: levels, goals
+
 ``make handoff`` built every release's folder, release 1.2's with its
 chain lists, and then stopped at the check of release 1.2's engine views
 against flat timing: the slow view is 10.3 ps off at ``res_data[6]``, whose

@@ -35,9 +35,11 @@ slice_lp_PLACE_FILES := $(slice_PLACE_FILES) $(addprefix $(ROOT)/flow/slice_lp/,
 	global_place_end.tcl) \
 	$(ROOT)/tools/power_test.tcl $(LP_DIR)/power_test/slice_ports.vcd
 slice_lp_CTS_FILES := $(slice_CTS_FILES) $(addprefix $(ROOT)/flow/slice_lp/,config.mk clock_tree_start.tcl clock_tree_repair.tcl) \
-	$(ROOT)/flow/common/scan_reorder.tcl
-slice_lp_ROUTE_FILES := $(slice_ROUTE_FILES) $(ROOT)/flow/slice_lp/config.mk
-slice_lp_ECO_FILES := $(slice_ECO_FILES) $(ROOT)/flow/slice_lp/config.mk
+	$(ROOT)/flow/common/scan_reorder.tcl $(ROOT)/tools/slice_lp_layout.mk
+slice_lp_ROUTE_FILES := $(slice_ROUTE_FILES) $(addprefix $(ROOT)/flow/slice_lp/,config.mk global_route_start.tcl) \
+	$(ROOT)/tools/power_test.tcl $(ROOT)/tools/hold_missed_only.tcl
+slice_lp_ECO_FILES := $(slice_ECO_FILES) $(addprefix $(ROOT)/flow/slice_lp/,config.mk global_route_start.tcl) \
+	$(ROOT)/tools/hold_missed_only.tcl
 slice_lp_GDS_PREFIX := $(slice_GDS_PREFIX)
 
 # Synthesis reads release 1.0's constraints, so that the netlist, and with
@@ -67,7 +69,8 @@ engine_lp_PLACE_FILES := $(engine_PLACE_FILES) $(addprefix $(ROOT)/flow/engine_l
 engine_lp_CTS_FILES := $(engine_CTS_FILES) $(addprefix $(ROOT)/flow/engine_lp/,config.mk clock_tree_start.tcl \
 	clock_tree_repair.tcl size_drivers.tcl) \
 	$(ROOT)/flow/common/scan_reorder.tcl
-engine_lp_ROUTE_FILES := $(engine_ROUTE_FILES) $(ROOT)/flow/engine_lp/global_route.tcl
+engine_lp_ROUTE_FILES := $(engine_ROUTE_FILES) $(ROOT)/flow/engine_lp/global_route.tcl $(ROOT)/tools/power_test.tcl \
+	$(ROOT)/tools/hold_missed_only.tcl
 engine_lp_ECO_FILES := $(engine_ECO_FILES) $(ROOT)/flow/engine_lp/config.mk
 engine_lp_BLOCK_LIBERTY = $(LP_SLICE_LIB_SLOW)
 engine_lp_BLOCK_NETLISTS = $(BUILD)/slice_lp/final.v

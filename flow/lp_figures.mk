@@ -51,6 +51,10 @@ lp-figures-cases:
 		--instances $(ROOT)/tests/cases/power_classes_cut.tsv --report $(ROOT)/tests/cases/power_classes_report.json \
 		--classes $(ROOT)/tests/cases/power_classes_classes.tsv > $(FIGURES_DIR)/cases/power_classes.log 2>&1
 	grep -q "^FAIL power_classes: 2 instances have no power row" $(FIGURES_DIR)/cases/power_classes.log
+	! $(PYTHON_EXE) $(ROOT)/scripts/power_classes.py --level slice \
+		--instances $(ROOT)/tests/cases/power_classes_negative.tsv --report $(ROOT)/tests/cases/power_classes_report.json \
+		--classes $(ROOT)/tests/cases/power_classes_classes.tsv > $(FIGURES_DIR)/cases/power_classes_negative.log 2>&1
+	grep -q "^FAIL power_classes: .*hold12 has -2.0e-09" $(FIGURES_DIR)/cases/power_classes_negative.log
 	! INSTANCE_CLASSES=$(FIGURES_DIR)/cases/instance_classes.tsv \
 	CLASSES_DATABASE=$(BUILD)/engine/final.odb CLASSES_NETLIST=$(BUILD)/slice/synth.v \
 		$(LAYOUT_SCRIPT) $(ROOT)/scripts/instance_classes.tcl > $(FIGURES_DIR)/cases/instance_classes.log 2>&1

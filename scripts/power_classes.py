@@ -47,12 +47,19 @@ def read_table(path, columns):
     return table
 
 
+# A cell's internal power can come out a little below zero where its
+# Liberty tables give negative internal energy, and a total then falls
+# below its leakage by as much (-1.3e-15 W was seen). Anything further below
+# zero than a picowatt is refused.
+NEGATIVE_FLOOR_W = -1e-12
+
+
 def number(path, instance, text):
     try:
         value = float(text)
     except ValueError:
         fail(f"{path}: {instance} has {text!r} for a number")
-    if not math.isfinite(value) or value < 0:
+    if not math.isfinite(value) or value < NEGATIVE_FLOOR_W:
         fail(f"{path}: {instance} has {text}")
     return value
 

@@ -30,20 +30,20 @@ engine_eco,synth_cells,20195
 engine_eco,timed_endpoints,44169
 engine_eco,wire_length_um,444221
 engine_lp,bench_tile_cycles,69691
-engine_lp,cell_area_um2,5471.71
+engine_lp,cell_area_um2,5491.15
 engine_lp,core_area_um2,82012.5
 engine_lp,die_area_um2,82012.5
 engine_lp,excepted_endpoints,25942
 engine_lp,exceptions,21
-engine_lp,hold_slack_ns,0.009658
+engine_lp,hold_slack_ns,0.004215
 engine_lp,max_delays_ns,10.909
 engine_lp,multicycles,21
 engine_lp,period_ns,0.909
-engine_lp,power_mw,192.429
-engine_lp,setup_slack_ns,0.052118
-engine_lp,synth_cells,20220
+engine_lp,power_mw,189.806
+engine_lp,setup_slack_ns,0.042048
+engine_lp,synth_cells,20369
 engine_lp,timed_endpoints,44169
-engine_lp,wire_length_um,441044
+engine_lp,wire_length_um,445770
 slice,bench_tile_cycles,69691
 slice,cell_area_um2,1904.43
 slice,core_area_um2,6866.28
@@ -58,15 +58,15 @@ slice,synth_cells,9958
 slice,timed_endpoints,15005
 slice,wire_length_um,80866.1
 slice_lp,bench_tile_cycles,69691
-slice_lp,cell_area_um2,1810.92
+slice_lp,cell_area_um2,1778.41
 slice_lp,core_area_um2,6866.28
 slice_lp,die_area_um2,7228.91
 slice_lp,excepted_endpoints,0
 slice_lp,exceptions,1
-slice_lp,hold_slack_ns,0.010439
+slice_lp,hold_slack_ns,0.007293
 slice_lp,period_ns,0.909
-slice_lp,power_mw,22.9369
-slice_lp,setup_slack_ns,0.037712
+slice_lp,power_mw,22.5766
+slice_lp,setup_slack_ns,0.045995
 slice_lp,synth_cells,9958
 slice_lp,timed_endpoints,15005
-slice_lp,wire_length_um,79103.5
+slice_lp,wire_length_um,78323.4

@@ -501,6 +501,14 @@ that the floorplan derives from the cell area stays as it is. The levels are
      - no slew margin
      - 25% slew margin, drivers of slow nets sized one step up on a trial
        route after the tree
+   * - slice clock tree
+     - clock gates up to x8, leaves aimed at 0.6 of the registers' slew,
+       ``BUFx12f`` macro clock buffers
+     - clock gates up to x4, leaves aimed at the registers' own slew,
+       ``BUFx6f`` macro clock buffers
+   * - hold repair at global routing (both levels)
+     - every end padded, those that meet the margin narrowly included
+     - only ends that miss the margin
 
 Power is measured on the workload, and the layout must not tune itself to
 that run, so it prices the ``stalls`` run, the only other run that streams
@@ -530,6 +538,17 @@ The slice's macros have about 50 ps of hold at their inputs and more than
 them takes most hold buffers off their inputs. The slice keeps 15 ps of
 setup and 8 ps of hold in its repair, because it loses up to 14 ps of setup
 and a few ps of hold to the top's clock in flat timing.
+
+The slice's tree had sized lane clock gates up to ``ICGx8DC``, whose clock
+pin loads the tree with 5.9 fF against 2.2 fF, to drive 32 registers no
+faster than they need, and aimed its leaves at 0.6 of the registers' clock
+slew, while the registers' clock power is flat over clock slews of 20 to
+80 ps. Gates stop at x4, the leaves aim at the registers' own slew, and two
+macro clock pins take a ``BUFx6f``. The slower tree puts the slice's
+earliest registers about 15 ps later at SS, and the top balances its
+registers to that. Hold repair at global routing mends only the ends that
+miss the margin: the ends that meet it narrowly were padded after the tree,
+and the post-route ECO mends what routing takes below it.
 
 The router's repair after global routing buffers every net among the slices
 whose edge at its loads is slower than about 55 ps at SS, against

@@ -168,7 +168,15 @@ byte write:
 
 Sign-off of ``engine_lp`` and ``slice_lp`` runs the eleven runs on release
 1.2's copy and on its final netlists, with coverage and mutants at the same
-bars (``runs/engine_lp-01.rst``).
+bars (``runs/engine_lp-01.rst``, ``runs/engine_lp-02.rst``).
+
+Release 1.2's own figures (power and cells by class, the replay of the
+router's cure, the port-register arrival and the release checksums) refuse
+bad inputs in ``make lp-figures-cases``, ``make port-arrival-cases`` and
+``make release-checksums-cases``. The power by class takes a cell's power
+down to a picowatt below zero, since a cell's Liberty can give negative
+internal energy (one AND2 of release 1.2's top reads -1.3e-15 W), and
+refuses -2 nW (``tests/cases/power_classes_negative.tsv``).
 
 Own checks
 ----------

@@ -151,7 +151,7 @@ committed flow, which the clean run of ``runs/release-1.2.rst`` built.
 The last layout routed with no marker; its setup at SS reads 39.8 ps and
 hold at FF 8.1 ps on the project's own extraction (2.5 ps less hold than
 slice_lp-01), and clock-pin slew at TT rises from 26 to 44 ps against the
-60 ps limit. It was not signed off in full, nor built into the engine, in
-this work. Over placement seeds 1 to 4 its window power stays within 7.72
+60 ps limit. It was not signed off in full, nor built into the engine, at
+that point; the flow took it up afterwards as ``slice_lp-02``. Over placement seeds 1 to 4 its window power stays within 7.72
 to 7.84 mW, where the committed settings swing from 7.99 to 8.33 mW with the
 hold buffers of the macros' write data (266 to 1,174).

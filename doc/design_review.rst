@@ -320,8 +320,8 @@ same work.
        hop stays on its leaf or goes to a flop clocked no later than its
        source at FF.
      - ``lp-scan-hops``: no hop later than 3.5 ps on another leaf, hold
-       buffers on scan inputs 164 in the top (3,524 in release 1.0) and
-       13 in the slice; flat hold at FF in both modes; ``lp-scan``.
+       buffers on scan inputs 36 in the top (3,524 in release 1.0) and
+       5 in the slice; flat hold at FF in both modes; ``lp-scan``.
    * - PR-2
      - Taking the router's cure off clocked nets at the slices on the
        strength of timing windows, which no check computes, leaves a risk
@@ -332,23 +332,27 @@ same work.
        repair and drivers sized one step up. No class loses its cure, so
        no coupling script is needed.
      - ``cure-classes-engine`` and ``cure-classes-engine_lp``: nets cured
-       by class before and after (9,942 and 5,476).
+       by class before and after (9,942 and 5,481).
    * - PR-3
      - A 23.0 mW slice and a 190.0 mW engine leave 6.0 mW for a top that
        drew 9.7, so both level goals could pass while the engine misses.
      - high
      - Slice at most 22.6 mW and top at most 9.0 mW, which add to at most
        190.0; macros are charged 1.8 mW each whatever the RTL does.
-     - Sign-off power of ``slice_lp`` and ``engine_lp``; the top's share
-       from ``power-classes-engine_lp``.
+     - Sign-off power of ``slice_lp`` and ``engine_lp`` (22.577 and
+       189.81 mW); the top's share from ``power-classes-engine_lp``
+       (9.193 mW, over its 9.0: ``runs/engine_lp-02.rst``).
    * - PR-4
      - Recovering threshold voltage down to the slice's own zero spends
        the 14 ps that the slice loses to the top's clock in flat timing.
      - high
      - ``slice_lp`` repairs with 15 ps of setup and 8 ps of hold in hand;
        flat timing is checked on the engine.
-     - ``lp-flat-timing`` on the routed engine; ``figures-trial`` on a
-       placed one.
+     - ``lp-flat-timing`` on the routed engine (+44.7 ps of setup at SS
+       and +2.6 ps of hold at FF). The trial on the placed engine
+       (``lp-figures-trial``) stops on the spare cells' tie nets, which
+       the estimate leaves without parasitics, as it does on release
+       1.0's engine, so flat timing was checked after routing only.
    * - PR-5
      - Neighbours are clocked at release 1.0's mean arrival at the port
        registers, and a rebuilt tree can move it while every check passes;

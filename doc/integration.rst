@@ -191,9 +191,9 @@ Release 1.2
 
 Release 1.2 is release 1.1's function laid out again at both levels, and
 the chip is to take it in place of release 1.1 from
-``build/handoff/slice_lp`` and ``build/handoff/engine_lp``. Its sign-off is
-still open on power (``runs/release-1.2.rst``), so it is not yet
-released. Every view changes: the GDS, the LEF
+``build/handoff/slice_lp`` and ``build/handoff/engine_lp``. Release 1.2 is
+commit c208d02, signed off at both levels (``runs/release-1.2.rst``). Every
+view changes: the GDS, the LEF
 abstracts of both levels (same outline, pins and blockages), the Liberty
 views, the netlists, the SPEF and the flow's constraints. The function at
 the pins is release 1.1's, and the outline, pins, pin order and edge pin
@@ -213,20 +213,20 @@ registers follow it as in the section on clocks.
      - ``hclk``
      - change from 1.0
    * - SS
-     - 416.2 ps
-     - -9.8 ps
-     - 111.0 ps
-     - -19.0 ps
+     - 421.9 ps
+     - -4.1 ps
+     - 108.8 ps
+     - -21.2 ps
    * - TT
-     - 309.9 ps
-     - -8.1 ps
-     - 75.8 ps
-     - -14.2 ps
+     - 314.0 ps
+     - -4.0 ps
+     - 75.4 ps
+     - -14.6 ps
    * - FF
-     - 250.0 ps
-     - -7.0 ps
-     - 56.3 ps
-     - -11.7 ps
+     - 253.4 ps
+     - -3.6 ps
+     - 56.9 ps
+     - -11.1 ps
 
 Every scan chain is ordered anew, so the chip's scan patterns must be
 generated again from the chain lists of the hand-off (``scan_chains.txt``

@@ -43,7 +43,7 @@ release-1.1,engine (release 1.1 change),patched copy of 75f16b8,release run of 6
 classes-1.0,both,75f16b8,release 1.0 rebuilt (checksums equal); power by class and nets cured by class,,,,,,,classes-1.0.rst
 slice_lp-01,slice (release 1.2),patched copy of 75f16b8,GDS (sign-off: power goal missed; 27 checks passed),37.7,0,10.4,0,0,1810.9,slice_lp-01.rst
 engine_lp-01,engine (release 1.2),patched copy of 75f16b8,GDS (sign-off: power goal missed through the slice; 28 checks passed),52.1,0,9.7,0,0,5471.7,engine_lp-01.rst
-release-1.2,both (release 1.2),patched copy of 75f16b8,clean make signoff of d117f56 (1.0 and 1.1 PASS; 1.2 OPEN on power),52.1,0,9.7,0,0,5471.7,release-1.2.rst
+release-1.2,both (release 1.2),patched copy of 75f16b8,clean make signoff of c208d02 (all five PASS; release runs of slice_lp and engine_lp PASS; hand-off passed),42.0,0,4.2,0,0,5491.1,release-1.2.rst
 ci-05,both,a85e9c3,CI from a fresh clone (pass),,,,,,,ci-05.rst
 slice_lp-02,slice (release 1.2),patched copy of 75f16b8,GDS (sign-off: every check passed but the pending row then removed),46.0,0,7.3,0,0,1778.4,slice_lp-02.rst
 engine_lp-02,engine (release 1.2),patched copy of 75f16b8,GDS (sign-off: every check passed but the pending rows then removed),42.0,0,4.2,0,0,5491.1,engine_lp-02.rst

@@ -43,7 +43,10 @@ difference is -5.9 ps at ``res_valid``), as release 1.0's are.
 
 Later commits add this record, the documents and a row of the project's
 own in ``signoff/pending`` for the top's power (below); none of them is
-read by the layout, so ``make`` rebuilds release 1.2 as c208d02 does.
+read by the layout, so ``make`` rebuilds release 1.2 as c208d02 does. The
+two release runs were repeated in the same folder at e3bd3c6, with that row
+in place, and passed again with the same counts: sign-off reads a row
+under a key of the project's own as no item of its runs.
 
 Targets
 -------

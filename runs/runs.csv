@@ -47,3 +47,4 @@ release-1.2,both (release 1.2),patched copy of 75f16b8,clean make signoff of c20
 ci-05,both,a85e9c3,CI from a fresh clone (pass),,,,,,,ci-05.rst
 slice_lp-02,slice (release 1.2),patched copy of 75f16b8,GDS (sign-off: every check passed but the pending row then removed),46.0,0,7.3,0,0,1778.4,slice_lp-02.rst
 engine_lp-02,engine (release 1.2),patched copy of 75f16b8,GDS (sign-off: every check passed but the pending rows then removed),42.0,0,4.2,0,0,5491.1,engine_lp-02.rst
+ci-07,both,e3bd3c6,CI from fresh clones (first run: lp-mutants bench did not start, Text file busy; second run: pass),,,,,,,ci-07.rst

@@ -43,5 +43,5 @@ The second run had the machine to itself and passed in 455 s:
    lp-idle-bytes        pass      1 s
    total 451 s
 
-The failure was seen once in seven CI runs of the project. It is listed
+No earlier CI record (ci-01 to ci-05) shows this failure. It is listed
 here and not mended, since it lies in the sign-off command's own runner.

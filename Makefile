@@ -232,3 +232,5 @@ include $(ROOT)/flow/lp_bench.mk
 include $(ROOT)/flow/lp_arrival.mk
 include $(ROOT)/flow/lp_figures.mk
 include $(ROOT)/flow/lp_release.mk
+include $(ROOT)/flow/hs.mk
+include $(ROOT)/flow/hs_release.mk

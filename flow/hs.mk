@@ -70,7 +70,7 @@ engine_hs_CTS_FILES := $(engine_CTS_FILES) $(addprefix $(ROOT)/flow/engine_hs/,c
 	$(ROOT)/flow/common/scan_reorder.tcl
 engine_hs_ROUTE_FILES := $(engine_ROUTE_FILES) $(ROOT)/flow/engine_hs/global_route.tcl $(ROOT)/tools/power_test.tcl \
 	$(ROOT)/tools/hold_missed_only.tcl
-engine_hs_ECO_FILES := $(engine_ECO_FILES) $(ROOT)/flow/engine_hs/config.mk
+engine_hs_ECO_FILES := $(engine_ECO_FILES) $(addprefix $(ROOT)/flow/engine_hs/,config.mk global_route.tcl)
 engine_hs_BLOCK_LIBERTY = $(HS_SLICE_LIB_SLOW)
 engine_hs_BLOCK_NETLISTS = $(BUILD)/slice_hs/final.v
 

@@ -13,9 +13,9 @@ CI_MUTANT_CORES ?= 4
 SIGNOFF ?= signoff
 
 # longest first
-CI_STEPS := engine-mutants eco-mutants lp-mutants slice-mutants slice-flow engine-bench slice-bench eco-bench lp-bench \
-	slice-equivalence slice-early engine-early slice-targets four-state eco-top-benches lp-top-benches top-benches \
-	lp-idle-bytes
+CI_STEPS := engine-mutants eco-mutants lp-mutants hs-mutants slice-mutants slice-flow engine-bench slice-bench eco-bench \
+	lp-bench hs-bench hs-flow slice-equivalence slice-early engine-early slice-targets four-state eco-top-benches \
+	lp-top-benches hs-top-benches top-benches lp-idle-bytes hs-early hs-targets
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -152,3 +152,30 @@ ci-lp-top-benches: lp-source
 
 ci-lp-idle-bytes: eco-source
 	$(call ci_step,lp-idle-bytes,$(MAKE) --no-print-directory -j 1 lp-idle-bytes-1.1)
+
+# release 1.3: bench at 0.833 ns, coverage and mutants on its copy of the
+# sources, its unit benches, and its slice through global placement with
+# the early sign-off and the floorplan and scan targets of its placed DEF
+ci-hs-bench: hs-source
+	$(call ci_step,hs-bench,$(SIGNOFF) run signoff/engine_hs.toml --only lock$(ci_comma)design$(ci_comma)bench$(ci_comma)coverage \
+		-j $(CI_SIGNOFF_CORES) --out $(CI_SIGNOFF)/hs-bench)
+
+ci-hs-mutants: hs-source
+	$(call ci_step,hs-mutants,$(SIGNOFF) run signoff/engine_hs.toml --only mutants \
+		-j $(CI_MUTANT_CORES) --out $(CI_SIGNOFF)/hs-mutants)
+
+ci-hs-top-benches: hs-source
+	$(call ci_step,hs-top-benches,$(MAKE) --no-print-directory -j 1 hs-top-benches)
+
+ci-hs-flow: hs-source
+	$(call ci_step,hs-flow,$(MAKE) --no-print-directory -j 1 hs-ci-place \
+		&& $(MAKE) --no-print-directory -j 1 $(BUILD)/slice_hs/place.def)
+
+ci-hs-early: ci-hs-flow
+	$(call ci_step,hs-early,$(SIGNOFF) run signoff/slice_hs.toml --early $(BUILD)/slice_hs/place.def \
+		-j $(CI_SIGNOFF_CORES) --out $(CI_SIGNOFF)/hs-early)
+
+ci-hs-targets: ci-hs-flow
+	$(call ci_step,hs-targets,CHECK_LEVEL=slice CHECK_DEF=$(BUILD)/slice_hs/place.def CHECK_STITCHED=1 \
+		CHECK_CONFIG="$(ROOT)/flow/slice/config.mk $(ROOT)/flow/slice_hs/config.mk $(ROOT)/flow/slice/route.mk" \
+		$(LAYOUT_SCRIPT) $(ROOT)/scripts/check_targets.tcl)

@@ -1,19 +1,45 @@
-# sign-off of the three releases
-# make signoff builds each level of release 1.0 to GDS, runs the sign-off
-# command on the slice and then on the engine, which needs the slice's
-# passing run, builds release 1.1's change on the released engine and runs
-# its sign-off, then lays out release 1.2's slice and engine and runs their
-# sign-off, and then the project's own figures of all three releases and
-# the checksums of releases 1.0 and 1.1. It fails if any of them fails.
+# sign-off of the four releases
+# make signoff first builds the platform copy and the inputs that several
+# releases read, alone, since the copy step deletes its target before it
+# copies. The releases' layouts are then built side by side, two at a time,
+# each at the six threads that its checksums were recorded with. Release
+# 1.1 is an ECO on release 1.0's engine, so the two are built in turn. The
+# sign-off runs follow one at a time, as memory requires: the slice and
+# then the engine of each release, since an engine's run reads its slice's.
+# Last come the project's own figures of all four releases and the
+# checksums of releases 1.0 to 1.2. It fails if any of them fails.
 SIGNOFF_JOBS ?= 8
+RELEASE_BUILD_JOBS ?= 2
 # --record renews runs/signoff.csv from the runs
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-slice signoff-engine signoff-eco
+.PHONY: signoff-inputs signoff-builds build-1.0 build-1.1 build-1.2 build-1.3
 
-signoff: signoff-lp
-	$(MAKE) --no-print-directory -k figures eco-figures eco-change-timing lp-figures release-checksums \
+signoff:
+	$(MAKE) --no-print-directory -j 1 signoff-inputs
+	$(MAKE) --no-print-directory -j $(RELEASE_BUILD_JOBS) signoff-builds
+	$(MAKE) --no-print-directory -j 1 signoff-hs
+	$(MAKE) --no-print-directory -k figures eco-figures eco-change-timing lp-figures hs-figures release-checksums \
 		FOUR_STATE_NETLISTS="$(BUILD)/engine/final.v $(BUILD)/slice/final.v"
+
+signoff-inputs: $(PLATFORM_DONE) $(ECO_SOURCE)/.done $(LP_SOURCE)/.done $(HS_SOURCE)/.done \
+	$(POWER_TEST_DIR)/engine_ports.vcd $(POWER_TEST_DIR)/slice_ports.vcd
+
+signoff-builds: build-1.0 build-1.1 build-1.2 build-1.3
+
+build-1.0:
+	$(MAKE) --no-print-directory -j 1 slice-final slice-views slice-scan engine-final engine-scan engine-bumps pin-tables
+
+build-1.1: build-1.0
+	$(MAKE) --no-print-directory -j 1 eco-source eco-synth eco-final eco-pin-tables eco-scan
+
+build-1.2:
+	$(MAKE) --no-print-directory -j 1 slice_lp-final slice_lp-views slice_lp-scan engine_lp-final lp-scan lp-pin-tables
+
+build-1.3:
+	$(MAKE) --no-print-directory -j 1 slice_hs-final slice_hs-views slice_hs-scan engine_hs-final hs-scan hs-pin-tables
+
+.PHONY: signoff signoff-slice signoff-engine signoff-eco
 
 signoff-slice:
 	$(MAKE) --no-print-directory -j 1 slice-final slice-views slice-scan

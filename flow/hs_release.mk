@@ -40,7 +40,7 @@ hs-scan: $(PLATFORM_DONE) $(BUILD)/engine_hs/final.odb
 
 # the project's own figures of both levels, as release 1.2 measures them
 hs-figures: hs-flat-timing hs-clock-tree hs-targets hs-vt-share hs-cell-classes hs-four-state hs-scan-hops \
-	hs-port-arrival hs-power-classes hs-cure-classes hs-utilization hs-timing-classes
+	hs-port-arrival hs-power-classes hs-cure-classes hs-utilization hs-timing-classes hs-port-registers
 
 HS_FLAT_FIGURES := $(foreach mode,$(FIGURE_MODES),$(foreach corner,$(FIGURE_CORNERS),hs-flat-timing-$(mode)-$(corner))) \
 	$(foreach corner,$(FIGURE_CORNERS),hs-clock-tree-$(corner))
@@ -168,3 +168,29 @@ RELEASE_CHECKSUMS += \
 doc/images/engine_hs.png: $(BUILD)/engine_hs/final.def
 	DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$(ROOT)/$@ EXTRA_LEFS='$(HS_SLICE_LEF)' \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(ROOT)/flow/engine/picture.tcl
+
+# registers and clock gates that the valid and ready inputs reach within a
+# cycle, by their distance from the pin
+HS_PORT_REGISTERS_PORTS := wgt_valid act_valid res_ready
+HS_PORT_REGISTERS_REACH_UM := 20
+
+.PHONY: hs-port-registers hs-port-registers-cases
+hs-port-registers:
+	@mkdir -p $(HS_FIGURES)
+	@PORT_REGISTERS_DATABASE=$(BUILD)/engine_hs/final.odb PORT_REGISTERS_PORTS='$(HS_PORT_REGISTERS_PORTS)' \
+	PORT_REGISTERS_REACH_UM=$(HS_PORT_REGISTERS_REACH_UM) $(LAYOUT_SCRIPT) $(ROOT)/scripts/port_registers.tcl \
+		> $(HS_FIGURES)/port_registers.log 2>&1; \
+	status=$$?; grep -E '^(FIGURE|  |PASS|FAIL)' $(HS_FIGURES)/port_registers.log; exit $$status
+
+# a port that does not exist, and a port that reaches no register
+hs-port-registers-cases:
+	@mkdir -p $(HS_FIGURES)/cases
+	! PORT_REGISTERS_DATABASE=$(BUILD)/engine_hs/final.odb PORT_REGISTERS_PORTS='wgt_valid no_such_port' \
+	PORT_REGISTERS_REACH_UM=20 $(LAYOUT_SCRIPT) $(ROOT)/scripts/port_registers.tcl \
+		> $(HS_FIGURES)/cases/port_registers.log 2>&1
+	grep -q '^FAIL port_registers: no port no_such_port' $(HS_FIGURES)/cases/port_registers.log
+	! PORT_REGISTERS_DATABASE=$(BUILD)/engine_hs/final.odb PORT_REGISTERS_PORTS='hreadyout' \
+	PORT_REGISTERS_REACH_UM=20 $(LAYOUT_SCRIPT) $(ROOT)/scripts/port_registers.tcl \
+		> $(HS_FIGURES)/cases/port_registers_output.log 2>&1
+	grep -q '^FAIL port_registers: ' $(HS_FIGURES)/cases/port_registers_output.log
+	@echo "every bad input was refused"

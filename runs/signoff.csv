@@ -29,6 +29,22 @@ engine_eco,setup_slack_ns,0.041143
 engine_eco,synth_cells,20195
 engine_eco,timed_endpoints,44169
 engine_eco,wire_length_um,444221
+engine_hs,bench_tile_cycles,69691
+engine_hs,cell_area_um2,5482.65
+engine_hs,core_area_um2,82012.5
+engine_hs,die_area_um2,82012.5
+engine_hs,excepted_endpoints,25942
+engine_hs,exceptions,21
+engine_hs,hold_slack_ns,0.00243
+engine_hs,max_delays_ns,10.833
+engine_hs,multicycles,23
+engine_hs,period_ns,0.833
+engine_hs,power_mw,198.93
+engine_hs,setup_slack_ns,0.017219
+engine_hs,synth_cells,20195
+engine_hs,tile_time_ns,58052.6
+engine_hs,timed_endpoints,44169
+engine_hs,wire_length_um,440362
 engine_lp,bench_tile_cycles,69691
 engine_lp,cell_area_um2,5491.15
 engine_lp,core_area_um2,82012.5
@@ -57,6 +73,20 @@ slice,setup_slack_ns,0.017809
 slice,synth_cells,9958
 slice,timed_endpoints,15005
 slice,wire_length_um,80866.1
+slice_hs,bench_tile_cycles,69691
+slice_hs,cell_area_um2,1844.69
+slice_hs,core_area_um2,6866.28
+slice_hs,die_area_um2,7228.91
+slice_hs,excepted_endpoints,0
+slice_hs,exceptions,1
+slice_hs,hold_slack_ns,0.008099
+slice_hs,period_ns,0.833
+slice_hs,power_mw,23.6038
+slice_hs,setup_slack_ns,0.040031
+slice_hs,synth_cells,9958
+slice_hs,tile_time_ns,58052.6
+slice_hs,timed_endpoints,15005
+slice_hs,wire_length_um,86410.8
 slice_lp,bench_tile_cycles,69691
 slice_lp,cell_area_um2,1778.41
 slice_lp,core_area_um2,6866.28

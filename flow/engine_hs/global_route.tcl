@@ -9,11 +9,11 @@ source $::env(PROJECT_ROOT)/tools/hold_missed_only.tcl
 # buffers the nets among the blocks again. On ro_ready[0]'s path across the
 # top it cut a net that global routing had cured already with a long-wire
 # buffer and three slew buffers, and took the path from +91 to -46 ps at
-# SS. In the ECO, which has no repair_timing_helper, every net on a path
-# with less than 150 ps of setup slack keeps the wires and buffers that
-# global routing gave it. The net into each path's end stays free for the
-# hold buffers.
-if {[info commands repair_timing_helper] eq ""} {
+# SS. In the ECO, which alone sets ECO_DATABASE, every net on a path with
+# less than 150 ps of setup slack keeps the wires and buffers that global
+# routing gave it. The net into each path's end stays free for the hold
+# buffers.
+if {[info exists ::env(ECO_DATABASE)]} {
     set held_nets [dict create]
     foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
             -slack_max 150] {

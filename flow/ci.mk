@@ -167,7 +167,7 @@ ci-hs-mutants: hs-source
 ci-hs-top-benches: hs-source
 	$(call ci_step,hs-top-benches,$(MAKE) --no-print-directory -j 1 hs-top-benches)
 
-ci-hs-flow: hs-source
+ci-hs-flow: hs-source power-test
 	$(call ci_step,hs-flow,$(MAKE) --no-print-directory -j 1 hs-ci-place \
 		&& $(MAKE) --no-print-directory -j 1 $(BUILD)/slice_hs/place.def)
 

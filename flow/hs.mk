@@ -107,7 +107,7 @@ hs-top-benches: $(HS_SOURCE)/.done
 
 # the slice's flow through global placement, as continuous integration runs it
 .PHONY: hs-ci-place
-hs-ci-place: $(BUILD)/slice_hs/floorplan.odb
+hs-ci-place: $(BUILD)/slice_hs/floorplan.odb $(LP_DIR)/power_test/slice_ports.vcd
 	$(slice_hs_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	DATABASE=$(slice_hs_RESULTS)/3_3_place_gp.odb SDC=$(slice_hs_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	LOG_DIR=$(slice_hs_WORK)/logs/asap7/slice_hs/base \

@@ -22,8 +22,9 @@ signoff:
 	$(MAKE) --no-print-directory -k figures eco-figures eco-change-timing lp-figures hs-figures release-checksums \
 		FOUR_STATE_NETLISTS="$(BUILD)/engine/final.v $(BUILD)/slice/final.v"
 
-signoff-inputs: $(PLATFORM_DONE) $(ECO_SOURCE)/.done $(LP_SOURCE)/.done $(HS_SOURCE)/.done \
-	$(POWER_TEST_DIR)/engine_ports.vcd $(POWER_TEST_DIR)/slice_ports.vcd
+# named by their phony targets, since the files' variables are set in
+# make files read after this one
+signoff-inputs: $(PLATFORM_DONE) eco-source lp-source hs-source power-test
 
 signoff-builds: build-1.0 build-1.1 build-1.2 build-1.3
 

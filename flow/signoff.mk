@@ -28,17 +28,22 @@ signoff-inputs: $(PLATFORM_DONE) eco-source lp-source hs-source power-test
 
 signoff-builds: build-1.0 build-1.1 build-1.2 build-1.3
 
+# Each engine is made by a make of its own after its slice, because the
+# engine's settings look for the slice's views when they are read.
 build-1.0:
-	$(MAKE) --no-print-directory -j 1 slice-final slice-views slice-scan engine-final engine-scan engine-bumps pin-tables
+	$(MAKE) --no-print-directory -j 1 slice-final slice-views slice-scan
+	$(MAKE) --no-print-directory -j 1 engine-final engine-scan engine-bumps pin-tables
 
 build-1.1: build-1.0
 	$(MAKE) --no-print-directory -j 1 eco-source eco-synth eco-final eco-pin-tables eco-scan
 
 build-1.2:
-	$(MAKE) --no-print-directory -j 1 slice_lp-final slice_lp-views slice_lp-scan engine_lp-final lp-scan lp-pin-tables
+	$(MAKE) --no-print-directory -j 1 slice_lp-final slice_lp-views slice_lp-scan
+	$(MAKE) --no-print-directory -j 1 engine_lp-final lp-scan lp-pin-tables
 
 build-1.3:
-	$(MAKE) --no-print-directory -j 1 slice_hs-final slice_hs-views slice_hs-scan engine_hs-final hs-scan hs-pin-tables
+	$(MAKE) --no-print-directory -j 1 slice_hs-final slice_hs-views slice_hs-scan
+	$(MAKE) --no-print-directory -j 1 engine_hs-final hs-scan hs-pin-tables
 
 .PHONY: signoff signoff-slice signoff-engine signoff-eco
 

@@ -13,11 +13,15 @@ RELEASE_BUILD_JOBS ?= 2
 # --record renews runs/signoff.csv from the runs
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-inputs signoff-builds build-1.0 build-1.1 build-1.2 build-1.3
+.PHONY: signoff-inputs signoff-builds build-1.0 build-1.1 build-1.2 build-1.3 build-1.0-slice build-1.2-slice \
+	build-1.3-slice
 
+# Release 1.0's engine settings export the slice's views as found when a
+# recipe starts. The builds' make starts before the slice is built, so it
+# is kept from inheriting them empty.
 signoff:
 	$(MAKE) --no-print-directory -j 1 signoff-inputs
-	$(MAKE) --no-print-directory -j $(RELEASE_BUILD_JOBS) signoff-builds
+	env -u SLICE_LEF -u SLICE_LIB_SLOW $(MAKE) --no-print-directory -j $(RELEASE_BUILD_JOBS) signoff-builds
 	$(MAKE) --no-print-directory -j 1 signoff-hs
 	$(MAKE) --no-print-directory -k figures eco-figures eco-change-timing lp-figures hs-figures release-checksums \
 		FOUR_STATE_NETLISTS="$(BUILD)/engine/final.v $(BUILD)/slice/final.v"
@@ -28,21 +32,28 @@ signoff-inputs: $(PLATFORM_DONE) eco-source lp-source hs-source power-test
 
 signoff-builds: build-1.0 build-1.1 build-1.2 build-1.3
 
-# Each engine is made by a make of its own after its slice, because the
-# engine's settings look for the slice's views when they are read.
-build-1.0:
+# Each engine is made by a recipe of its own after its slice's, because
+# the engine's settings look for the slice's views when they are read and
+# a recipe exports them as they stand when it starts.
+build-1.0-slice:
 	$(MAKE) --no-print-directory -j 1 slice-final slice-views slice-scan
+
+build-1.0: build-1.0-slice
 	$(MAKE) --no-print-directory -j 1 engine-final engine-scan engine-bumps pin-tables
 
 build-1.1: build-1.0
 	$(MAKE) --no-print-directory -j 1 eco-source eco-synth eco-final eco-pin-tables eco-scan
 
-build-1.2:
+build-1.2-slice:
 	$(MAKE) --no-print-directory -j 1 slice_lp-final slice_lp-views slice_lp-scan
+
+build-1.2: build-1.2-slice
 	$(MAKE) --no-print-directory -j 1 engine_lp-final lp-scan lp-pin-tables
 
-build-1.3:
+build-1.3-slice:
 	$(MAKE) --no-print-directory -j 1 slice_hs-final slice_hs-views slice_hs-scan
+
+build-1.3: build-1.3-slice
 	$(MAKE) --no-print-directory -j 1 engine_hs-final hs-scan hs-pin-tables
 
 .PHONY: signoff signoff-slice signoff-engine signoff-eco

@@ -17,13 +17,15 @@ SIGNOFF_FLAGS ?=
 	build-1.3-slice
 
 # Release 1.0's engine settings export the slice's views as found when a
-# recipe starts. The builds' make starts before the slice is built, so it
-# is kept from inheriting them empty.
+# recipe starts. This recipe starts before the slice is built, so the
+# makes that it calls are kept from inheriting them empty.
+SIGNOFF_MAKE = env -u SLICE_LEF -u SLICE_LIB_SLOW $(MAKE) --no-print-directory
+
 signoff:
-	$(MAKE) --no-print-directory -j 1 signoff-inputs
-	env -u SLICE_LEF -u SLICE_LIB_SLOW $(MAKE) --no-print-directory -j $(RELEASE_BUILD_JOBS) signoff-builds
-	$(MAKE) --no-print-directory -j 1 signoff-hs
-	$(MAKE) --no-print-directory -k figures eco-figures eco-change-timing lp-figures hs-figures release-checksums \
+	$(SIGNOFF_MAKE) -j 1 signoff-inputs
+	$(SIGNOFF_MAKE) -j $(RELEASE_BUILD_JOBS) signoff-builds
+	$(SIGNOFF_MAKE) -j 1 signoff-hs
+	$(SIGNOFF_MAKE) -k figures eco-figures eco-change-timing lp-figures hs-figures release-checksums \
 		FOUR_STATE_NETLISTS="$(BUILD)/engine/final.v $(BUILD)/slice/final.v"
 
 # named by their phony targets, since the files' variables are set in

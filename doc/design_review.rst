@@ -5,9 +5,12 @@ The plan was reviewed twice by reviewers who had no part in it and worked
 from the requirements and the plan alone. The first review came before
 design work. The second came while the design was under way, after the RTL
 had been written, so its fixes changed RTL, constraints and the
-specification that were already in use. Each finding below is a failing
-case that the reviewer worked through. The fix is the change that was made;
-the last column names the test or run that covers it.
+specification that were already in use. The routed block was reviewed
+before its release, and the change of release 1.1 and the plans of
+releases 1.2 and 1.3 were each reviewed as first written. Each finding
+below is a failing case that the reviewer worked through. The fix is the
+change that was made, and the last column names the test or run that
+covers it.
 
 First review
 ------------
@@ -382,3 +385,98 @@ same work.
      - low
      - ``make signoff`` runs ``make eco-change-timing``.
      - A clean ``make signoff``.
+
+Release 1.3 plan review
+-----------------------
+
+Release 1.3 lays out release 1.2's function again at a 0.833 ns core clock.
+One reviewer with no part in the plan read the requirements, the whole plan
+with its release 1.3 section as first written, the locked limits, the
+sign-off command's notes on timing, layout and the project, and release
+1.2's records, floorplan script, constraints and bench clock, and reported
+three faults. No requirement was eased. The finding R12-1 was left open by
+release 1.2 and is closed in the same work. Release 1.3's runs are still to
+come, so the last column names the run that must cover each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - HR-1
+     - A new slice netlist moves the locked outline. Release 1.0's slice
+       floorplan sizes the core from the synthesized cell area at 52% and
+       rounds it to sites and rows, so its 1,691 um2 of cells give
+       7,228.9 um2, and only 1,686 to 1,695 um2 keep the locked 7,228 to
+       7,230 um2. Retiming the lane accumulate or synthesizing at 0.833 ns
+       moves it (5 um2 more gives 7,238.1 um2), and past 1,702.5 um2 the
+       slice gains a row and the engine grows to 82,450 um2. The chains are
+       fixed at 592 flops each as well.
+     - high
+     - The slice floorplan takes release 1.0's die and core as fixed
+       figures. Release 1.0's slice netlist is kept unless a path report
+       shows that the layout cannot close a path. A new netlist must fill
+       the core to 52% within one point at the floorplan (1,629 to
+       1,766 um2 of cells). The chains keep their count and are rebalanced
+       to lengths within one flop of each other.
+     - ``die_area_um2`` goals in the sign-off of ``slice_hs`` and
+       ``engine_hs``; the floorplan step's utilization check
+       (``flow/slice_hs/floorplan.tcl`` stops the flow with FLW-0903
+       outside 51 to 53%) and ``make hs-utilization``; scan shift through
+       every chain with the new lists (``make hs-scan``,
+       ``make slice_hs-scan``).
+   * - HR-2
+     - The plan's remedy for the port paths breaks the specified handshake.
+       ``wgt_valid`` to the accept index goes from +42.0 ps to about
+       -34 ps, and the plan put a register at the pin with the decode made
+       from registered state. The ready and stall rules count the beat
+       accepted at edge e in ``wgt_ready`` of cycle e. With the decode a
+       cycle late, a buffer at two beats keeps ready high in cycle e and
+       takes a beat at edge e+1 that the model refuses, so the workload
+       fails in every tile. ``act_valid`` and ``res_ready`` are alike.
+     - high
+     - Valid and ready inputs keep their same-cycle effect, and no
+       register is put at the pin. The plan met their pin-to-register
+       budget of about 260 ps, less port skew, by computing both outcomes
+       ahead, by a copy of the push term for each group of endpoints and
+       by placing the ready flop, pointers, count and entry clock gates
+       within about 20 um of their pins. Release 1.3 meets it without an
+       RTL change, by the top's repair with 10 ps in hand. Placing those
+       cells within 20 um was tried and lost 30 ps at the entry clock
+       gates (``runs/engine_hs-01.rst``), so they stay 60 to 115 um from
+       their pins.
+     - The locked benches on release 1.3's RTL and final netlists in the
+       sign-off of ``slice_hs`` and ``engine_hs`` (``bench`` and
+       ``gatesim``); ``engine_hs`` setup at SS in func; the port paths in
+       the worst-path list of ``runs/release-1.3.rst``.
+   * - HR-3
+     - Releases built side by side race on the platform copy. ``make
+       signoff`` was a serial chain. Run in parallel from a clean checkout,
+       two releases both find the copy missing, and its script deletes its
+       target before copying, which removes the LEF and Liberty that the
+       other is reading. CI once recorded this, before ``make ci`` built
+       the platform alone first.
+     - medium
+     - ``make signoff`` builds ``signoff-inputs`` alone (the platform copy,
+       the source copies of releases 1.1 to 1.3 and the ports' bench runs
+       that the layouts price power on),
+       then ``build-1.0`` to ``build-1.3`` two at a time, each at
+       ``NUM_CORES=6`` as its checksums were recorded, and then the sign-off
+       runs one at a time. Release 1.1 follows release 1.0, whose engine it
+       changes.
+     - The clean ``make signoff`` of release 1.3, with every older
+       checksum equal to its record.
+   * - R12-1
+     - The README contradicted itself on ``signoff/pending``. Its opening
+       said that the file lists release 1.2's slice and engine power, its
+       Building section said that the file is empty, and the file holds the
+       project's row ``figures:top_power_mw``. The opening also gave only
+       release 1.0's state.
+     - low
+     - The README's opening gives the state of every release and says
+       what ``signoff/pending`` holds.
+     - README.

@@ -238,6 +238,59 @@ Chain count, ports, clock domains and lengths are unchanged, chain 39 at
 10 ns shift period, as sign-off times it; the chip's tester must not
 change it in the functional mode, where the block takes it as held at 0.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's function at a core clock of 0.833 ns
+(1.2 GHz), for a faster part of the accelerator. The chip takes it from
+``build/handoff/slice_hs`` and ``build/handoff/engine_hs``. Release 1.3 is
+commit 67edb14, signed off at both levels (``runs/release-1.3.rst``). The
+views are written at 1.2 GHz: the Liberty views of both levels at SS, TT
+and FF time every arc against the 0.833 ns clock, and the constraints of
+the hand-off (``slice_hs_*.sdc``, ``engine_hs_*.sdc``) set ``clk`` to
+833 ps. ``hclk`` stays at 400 MHz and the scan shift at 100 MHz.
+
+The pins, pin order, outline, edge pin tables and function at the pins are
+release 1.2's, and the port budgets stay in ns: 0.5 ns outside the engine
+on ``wgt_*``, 0.45 ns on ``act_*``, 0.4 ns on ``res_*`` and 1.25 ns on
+AHB-Lite. The fabric's own flop-to-pin delay must therefore meet them as
+at 1.1 GHz. The crossings between ``hclk`` and ``clk`` are bounded to one
+833 ps core period. The workload takes the same 69,691 cycles a tile,
+58,053 ns at 0.833 ns.
+
+The mean clock arrival at the port registers is below (port-arrival figure
+on release 1.3's engine, OpenROAD's extraction). The neighbours' registers
+follow it as in the section on clocks.
+
+.. list-table:: Mean clock arrival at the port registers, release 1.3
+   :header-rows: 1
+
+   * - corner
+     - ``clk``
+     - change from 1.2
+     - ``hclk``
+     - change from 1.2
+   * - SS
+     - 414.6 ps
+     - -7.3 ps
+     - 111.1 ps
+     - +2.3 ps
+   * - TT
+     - 309.3 ps
+     - -4.7 ps
+     - 76.0 ps
+     - +0.6 ps
+   * - FF
+     - 250.1 ps
+     - -3.3 ps
+     - 56.6 ps
+     - -0.3 ps
+
+Every scan chain is ordered anew on the new tree, so the chip's scan
+patterns must be generated again from the chain lists of release 1.3's
+hand-off (``scan_chains.txt`` of each level). Chain count, ports, clock
+domains and lengths are release 1.2's.
+
 Not analysed or not signed off
 ------------------------------
 

@@ -559,6 +559,103 @@ each driver of a slow net is given the next size of its own cell on a trial
 route. Nothing takes the cure off any net, so reset, ``scan_en`` and
 ``test_mode`` keep it, and no coupling check is needed.
 
+Release 1.3 speed grade
+-----------------------
+
+Release 1.3 is release 1.2's function laid out again at both levels for a
+core clock of 0.833 ns (1.2 GHz). The levels are ``slice_hs`` and
+``engine_hs``, with settings in ``flow/slice_hs`` and ``flow/engine_hs``
+and constraints of their own (``constraints/*_hs_*.sdc``). The sources are
+the released RTL, model and benches with ``eco/*.patch``, ``lp/*.patch``
+and then ``hs/*.patch``, if there are any, applied to a copy under
+``build/hs/source``. hclk stays at 400 MHz and the scan shift at 100 MHz.
+The outline, pins and pin order, floorplan, macros, power grid, modes and
+chain count are release 1.2's. The slice's synthesis still reads release
+1.0's constraints, so its netlist is release 1.0's. Sign-off holds the
+period to 0.8334 ns with a goal of its own, because the locked 0.909 ns is
+only a longest period.
+
+The port budgets outside the engine stay in ns (0.5 ns on ``wgt_*``,
+0.45 ns on ``act_*`` and 0.4 ns on ``res_*``), since the fabric's
+flop-to-pin delay does not shrink with the clock. The engine's share of
+each port path therefore falls by 76 ps, to 333, 383 and 433 ps. The
+crossings between hclk and clk stay bounded to one core period, which is
+now 833 ps, and the scan ports' multicycle follows the 10 ns shift period
+to 12 core cycles.
+
+.. list-table:: What release 1.3 changes in the layout
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - item
+     - 1.2
+     - 1.3
+   * - core clock period in the flow and sign-off SDCs
+     - 909 ps
+     - 833 ps
+   * - slice floorplan
+     - core derived from the synthesized cell area at 52% utilization
+     - release 1.0's die (84.996 x 85.05 um) and core (1.08 um margin,
+       82.836 x 82.89 um) as fixed figures, with the utilization at the
+       floorplan held to 51 to 53% by the floorplan step
+   * - top setup repair margin
+     - 0 ps
+     - 10 ps
+   * - ``scan_en`` bound of one shift period
+     - in the flow SDC
+     - in the flow SDC only, and left out of sign-off's functional mode,
+       which holds ``scan_en`` at 0 and sets ``scan_en_held``
+   * - multicycle of the scan ports
+     - 11 core cycles
+     - 12 core cycles
+   * - post-route ECO (top)
+     - design repair on every net
+     - nets on paths with less than 150 ps of setup slack keep what
+       global routing gave them, the net into each end excepted
+
+Release 1.0's floorplan derived the core from the cell area and rounded it
+to sites and rows, which keeps the locked outline only for 1,686 to
+1,695 um2 of cells. Release 1.3 fixes the die and core instead, and its
+floorplan step (``flow/slice_hs/floorplan.tcl``) stops the flow when the
+cells and the 1,872.6 um2 of macros fill the 6,866.3 um2 core to less than
+51% or more than 53%. That allows 1,629 to 1,766 um2 of cells. Flops are
+counted at the area of their scan twins, because the scan swap comes after
+the floorplan.
+
+The top keeps 10 ps of setup in hand in its repair because the weight and
+activation ports meet their shares by only a few ps once the tree is
+built, and the sign-off views and extraction must not take that away. The
+bound on ``scan_en`` would match no path where ``scan_en`` is held at 0,
+so the sign-off SDC of the functional mode leaves it out.
+
+The post-route ECO repairs the design again on the routed wires, and on
+the top it put a long-wire buffer and three slew buffers on the path from
+the collector's ``ro_ready[0]`` across the top to the merge of column 0,
+which took it from +91 to -46 ps at SS. In the ECO the top therefore holds
+every net on a path with less than 150 ps of setup slack, except the net
+into the path's end, where hold buffers go. The router's cure acts on
+those nets at global routing as before.
+
+Timed at 0.833 ns, release 1.2's layouts fail setup at SS in two classes
+(``runs/hs-study.rst``). Both are to be closed in the layout, without an
+RTL change:
+
+* The slices' lane and rank adders are bound by logic depth. They keep
+  release 1.0's slice netlist and are closed by the repair at the tighter
+  clock, which sizes cells and changes their threshold voltage where a
+  path needs it.
+* The weight and activation port paths into the distributor are bound by
+  the port budget. They are met by the repair at the tighter clock, with
+  10 ps in hand at the top. A register at the pin is not an option,
+  because it would change which beat is accepted (doc/design_review.rst,
+  "Release 1.3 plan review"). The ready flops, pointers, counts and entry
+  clock gates stay where placement puts them, 60 to 115 um from their
+  pins, against the 20 um that the plan allowed for
+  (``make hs-port-registers``).
+
+The figures of both levels are recorded in ``runs/slice_hs-01.rst`` and
+``runs/engine_hs-01.rst``.
+
 Clocks, resets and modes
 ------------------------
 
@@ -571,7 +668,7 @@ Clocks, resets and modes
      - domain
    * - clk
      - ``clk``
-     - 0.909 ns (func), 10 ns (shift)
+     - 0.909 ns (func, 0.833 ns in release 1.3), 10 ns (shift)
      - slices, sequencer, gather, collector
    * - hclk
      - ``hclk``

@@ -178,6 +178,99 @@ down to a picowatt below zero, since a cell's Liberty can give negative
 internal energy (one AND2 of release 1.2's top reads -1.3e-15 W), and
 refuses -2 nW (``tests/cases/power_classes_negative.tsv``).
 
+Release 1.3
+-----------
+
+Release 1.3 keeps release 1.2's bench, model and unit benches and adds no
+run. The released sources with release 1.1's and 1.2's patches are copied
+to ``build/hs/source``, which 1.3's synthesis, benches and sign-off read.
+The sign-off command adds ``+period_ns`` of the design's first clock to
+every run, and ``designs/slice_hs.json`` and ``designs/engine_hs.json``
+give ``clk`` 0.833 ns, so every run clocks the engine at 1.2 GHz and the
+workload's power is measured at that rate. Sign-off records the tile time
+as ``bench_tile_cycles`` times ``period_ns``.
+
+Sign-off of ``slice_hs`` and ``engine_hs`` runs the eleven runs of release
+1.2 on release 1.3's copy of the RTL and on its final netlists:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - seed
+   * - ``workload``
+     - 1 (the bench's default)
+   * - ``stalls``
+     - 2
+   * - ``tables``
+     - 3
+   * - ``core_reset``
+     - 4
+   * - ``fabric_reset``
+     - 5
+   * - ``both_resets``
+     - 6
+   * - ``registers``
+     - 7
+   * - ``byte_writes``
+     - 8
+   * - ``byte_start``
+     - 9
+   * - ``byte_reset``
+     - 10
+   * - ``byte_idle``
+     - 11
+
+Coverage and mutants are measured on release 1.3's copy at the same bars
+as release 1.2's. The unit benches of the register block and the
+distributor run on the same copy (``make hs-top-benches``). The records
+are ``runs/slice_hs-01.rst`` and ``runs/engine_hs-01.rst``.
+
+Continuous integration gains six steps for release 1.3. Each reads the
+copy of the sources, which is made once ahead of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - step
+     - what it runs
+   * - ``ci-hs-bench``
+     - the lock, design, bench and coverage checks of ``engine_hs``'s
+       sign-off, so the bench runs at 0.833 ns
+   * - ``ci-hs-mutants``
+     - the mutants check of ``engine_hs``'s sign-off
+   * - ``ci-hs-top-benches``
+     - ``make hs-top-benches``
+   * - ``ci-hs-flow``
+     - the slice's flow through global placement, with the floorplan
+       step's utilization check and the placed database checked against
+       the flow's rules (``flow/common/check_place.tcl``), then the rest of
+       placement to ``build/slice_hs/place.def``
+   * - ``ci-hs-early``
+     - the early sign-off of ``slice_hs`` on its placed DEF
+   * - ``ci-hs-targets``
+     - the floorplan and scan targets (``scripts/check_targets.tcl``) of
+       the placed DEF with release 1.3's slice settings, failing on an
+       unstitched chain
+
+Release 1.3 also counts failing setup endpoints at SS in the functional
+mode by class, from their start and end instance names
+(``scripts/timing_classes.tcl``). ``make hs-timing-classes`` runs it on
+the slice, on the engine with the slice as a Liberty block and on the flat
+engine, with sign-off's databases and extraction. It stops on a path that
+no class takes, on a loaded net without parasitics, and when the listed
+endpoints do not add up to the timer's own worst and total slack. Read on
+release 1.2's slice at 0.909 ns with 1.2's constraints, it gave sign-off's
++46.0 ps. It was seen to refuse a session without parasitics and one
+without a design, and exited 1 on both:
+
+.. code-block:: text
+
+   slice without parasitics: FAIL timing_classes: 12194 loaded nets without parasitics
+   no design:                FAIL timing_classes: no linked design with cells in the session
+
 Own checks
 ----------
 

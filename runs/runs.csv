@@ -48,6 +48,10 @@ ci-05,both,a85e9c3,CI from a fresh clone (pass),,,,,,,ci-05.rst
 slice_lp-02,slice (release 1.2),patched copy of 75f16b8,GDS (sign-off: every check passed but the pending row then removed),46.0,0,7.3,0,0,1778.4,slice_lp-02.rst
 engine_lp-02,engine (release 1.2),patched copy of 75f16b8,GDS (sign-off: every check passed but the pending rows then removed),42.0,0,4.2,0,0,5491.1,engine_lp-02.rst
 ci-07,both,e3bd3c6,CI from fresh clones (first run: lp-mutants bench did not start, Text file busy; second run: pass),,,,,,,ci-07.rst
-hs-study-slice,slice (release 1.3 study),release 1.2 (c208d02),study (release 1.2's routed slice at 0.833 ns; 64 failing endpoints: lane accumulate and rank sums),-30.0,-760.3,7.3,,,,hs-study.rst
-hs-study-engine,engine (release 1.3 study),release 1.2 (c208d02),study (release 1.2's routed engine with slice views at 0.833 ns; 34 failing endpoints: distributor at the ports),-34.0,-365.0,4.2,,,,hs-study.rst
-hs-study-flat,both (release 1.3 study),release 1.2 (c208d02),study (release 1.2's flat engine at 0.833 ns; 569 failing endpoints: 541 inside the slices and 28 in the top),-31.3,-7515.2,2.6,,,,hs-study.rst
+hs-study-slice,slice (release 1.3 study),patched copy of 75f16b8,study (release 1.2's routed slice at 0.833 ns; 64 failing endpoints: lane accumulate and rank sums),-30.0,-760.3,7.3,,,,hs-study.rst
+hs-study-engine,engine (release 1.3 study),patched copy of 75f16b8,study (release 1.2's routed engine with slice views at 0.833 ns; 34 failing endpoints: distributor at the ports),-34.0,-365.0,4.2,,,,hs-study.rst
+hs-study-flat,both (release 1.3 study),patched copy of 75f16b8,study (release 1.2's flat engine at 0.833 ns; 569 failing endpoints: 541 inside the slices and 28 in the top),-31.3,-7515.2,2.6,,,,hs-study.rst
+slice_hs-01,slice (release 1.3),patched copy of 75f16b8,GDS (sign-off: SIGNOFF PASS),40.0,0,8.1,0,0,1844.7,slice_hs-01.rst
+engine_hs-01,engine (release 1.3),patched copy of 75f16b8,GDS (sign-off at first: setup -31.9 ps after the post-route ECO),-31.9,-1292,,0,not run,,engine_hs-01.rst
+engine_hs-02,engine (release 1.3),patched copy of 75f16b8,global route (trial: port registers moved within 20 um of their pins),-30.3,-142.3,,2 tracks (2 gcell edges),not run,,engine_hs-01.rst
+engine_hs-03,engine (release 1.3),patched copy of 75f16b8,GDS (sign-off: SIGNOFF PASS),17.2,0,2.4,0,0,5482.6,engine_hs-01.rst

@@ -271,6 +271,13 @@ without a design, and exited 1 on both:
    slice without parasitics: FAIL timing_classes: 12194 loaded nets without parasitics
    no design:                FAIL timing_classes: no linked design with cells in the session
 
+``scripts/port_registers.tcl`` gives, for ``wgt_valid``, ``act_valid``
+and ``res_ready``, the registers and clock gates that the input reaches
+within a cycle and their distance from its pin (``make
+hs-port-registers``). The distances are figures. ``make
+hs-port-registers-cases`` shows that it refuses a port that does not
+exist and a port that reaches no register (``hreadyout``).
+
 Own checks
 ----------
 

@@ -27,10 +27,23 @@ Release runs, in the same folder:
 
    signoff run signoff/slice_hs.toml --release
    SIGNOFF PASS slice_hs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/engine_hs.toml --release
+   SIGNOFF PASS engine_hs: 31 passed; not applicable: frozen, antenna, faults
 
-The release run of ``engine_hs`` and ``make handoff`` followed in the same
-folder. They had not ended when this record was written, so neither they
-nor the views' comparison with flat timing is claimed here.
+``make handoff`` then built the hand-off folders of all four releases,
+release 1.3's with its views, chain lists and manifest, and exited 2 on
+the comparison of release 1.3's slow engine view with flat timing:
+
+.. code-block:: text
+
+   FIGURE view slow result late flat_ps 703.2 view_ps 703.8 at res_data[87], largest difference -12.2 at res_data[3] over 257 ports
+   FAIL check_views: result late at slow differs by -12.2 ps at res_data[3], past 10.0 ps
+   PASS check_views: 1025 port figures within 10.0 ps at fast    (make check-views-hs-fast, run after)
+
+Releases 1.0 and 1.2 passed the same comparison in the same run. The slow
+view gives one result output 12.2 ps less late than flat timing, against a
+tolerance of 10 ps; the other 1,024 figures are within it. The cause was
+not looked into, and it stays open.
 
 Every own figure of the four releases passed, release 1.1's worst paths
 through its change and the scan shift of every level included.
@@ -151,7 +164,7 @@ Targets
    * - views against flat timing at every port, SS and FF
      - within 10 ps
      - pass
-     - not yet run (``make handoff``)
+     - fast pass; slow misses by 12.2 ps at ``res_data[3]``
      - ``make check-views-hs``
 
 The study's classes before and after
@@ -386,6 +399,9 @@ engine_hs-03. Its GDS files carry the flow's time stamps.
 
 Open and unchecked
 ------------------
+
+* The slow engine view differs from flat timing by 12.2 ps at
+  ``res_data[3]``, past the hand-off's 10 ps; ``make handoff`` fails on it.
 
 * Hold is thin in the top: +2.4 ps at sign-off and +2.7 ps flat at FF, on
   the weight port into the weight buffer.

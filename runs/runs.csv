@@ -55,3 +55,4 @@ slice_hs-01,slice (release 1.3),patched copy of 75f16b8,GDS (sign-off: SIGNOFF P
 engine_hs-01,engine (release 1.3),patched copy of 75f16b8,GDS (sign-off at first: setup -31.9 ps after the post-route ECO),-31.9,-1292,,0,not run,,engine_hs-01.rst
 engine_hs-02,engine (release 1.3),patched copy of 75f16b8,global route (trial: port registers moved within 20 um of their pins),-30.3,-142.3,,2 tracks (2 gcell edges),not run,,engine_hs-01.rst
 engine_hs-03,engine (release 1.3),patched copy of 75f16b8,GDS (sign-off: SIGNOFF PASS),17.2,0,2.4,0,0,5482.6,engine_hs-01.rst
+release-1.3,both (release 1.3),patched copy of 75f16b8,GDS (clean make signoff of 67edb14: seven SIGNOFF PASS; both release runs PASS),17.2,0,2.4,0,0,5482.6,release-1.3.rst

@@ -395,8 +395,8 @@ with its release 1.3 section as first written, the locked limits, the
 sign-off command's notes on timing, layout and the project, and release
 1.2's records, floorplan script, constraints and bench clock, and reported
 three faults. No requirement was eased. The finding R12-1 was left open by
-release 1.2 and is closed in the same work. Release 1.3's runs are still to
-come, so the last column names the run that must cover each finding.
+release 1.2 and is closed in the same work. The runs named in the last
+column were made for release 1.3 and passed (``runs/release-1.3.rst``).
 
 .. list-table::
    :header-rows: 1

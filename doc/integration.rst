@@ -248,7 +248,11 @@ commit 67edb14, signed off at both levels (``runs/release-1.3.rst``). The
 views are written at 1.2 GHz: the Liberty views of both levels at SS, TT
 and FF time every arc against the 0.833 ns clock, and the constraints of
 the hand-off (``slice_hs_*.sdc``, ``engine_hs_*.sdc``) set ``clk`` to
-833 ps. ``hclk`` stays at 400 MHz and the scan shift at 100 MHz.
+833 ps. ``hclk`` stays at 400 MHz and the scan shift at 100 MHz. The slow
+engine view gives ``res_data[3]`` 12.2 ps less late than flat timing, past
+the 10 ps that the hand-off's check allows, so the chip should take that
+output's slow arrival from flat timing or add 12.2 ps to it. Every other
+port figure of both views is within 10 ps.
 
 The pins, pin order, outline, edge pin tables and function at the pins are
 release 1.2's, and the port budgets stay in ns: 0.5 ns outside the engine

@@ -656,6 +656,115 @@ RTL change:
 The figures of both levels are recorded in ``runs/slice_hs-01.rst`` and
 ``runs/engine_hs-01.rst``.
 
+Release 1.4 single-port derivative
+----------------------------------
+
+Release 1.4 is a derivative of the engine whose partial-sum store is built
+on the kit's single-port ``fakeram7_64x256`` (64 words of 256 bits, one
+read or one write a cycle, no write mask): two macros a slice and 16 an
+engine, in place of eight ``fakeregfile_64x64`` a slice. This departs from
+the interface specification's store by design. Function, ports and pin
+order, clocks, modes, port budgets and the cycle behaviour at every port
+are unchanged, so the model is unchanged. The function is release 1.1's
+at 1.1 GHz and the layout starts from release 1.2's settings. The levels
+are ``slice_sp`` and ``engine_sp``. The sources are the released files
+with ``eco/*.patch``, ``lp/*.patch`` and then ``sp/*.patch`` applied to a
+copy under ``build/sp/source``.
+
+Store
+~~~~~
+
+Entry (t, g) is word {t[2:1], g} of bank t[0]. The base pass runs tokens
+innermost, so successive base steps alternate banks, and each bank is read
+at most every other cycle and written at most every other cycle.
+
+.. list-table:: Store timing of a step at the slice pins in cycle n
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - event
+     - base step
+     - last update
+   * - read request registered
+     - n+1
+     - n+2
+   * - macro read edge
+     - n+2
+     - n+3
+   * - bank-selected read data in the read register
+     - n+3
+     - n+4
+   * - sums registered
+     - n+4
+     - n+5
+   * - write request (``write_enable``)
+     - n+4
+     - none
+   * - macro write edge
+     - n+5, or n+6 when held
+     - none
+
+A base step of input pair 0 does not read, and its read register is
+cleared. A single-port bank cannot read and write in one cycle, so a write
+that meets a read of its bank loses to the read, whose step has a fixed
+latency. The write waits in the holding register (256 data bits, 6
+address bits, the bank and a valid bit) and goes in at the next edge, four
+cycles after its read. Steps at n, n+1 and n+3 make such a collision, and
+with n+4 idle the held write of step n and the ordinary write of step n+1
+go in at the same edge on the two banks. Each bank therefore has its own
+write-data select, between the holding register and the lanes' sums, and
+its own write-data net.
+
+One holding register is enough for any pattern of idle cycles. In the
+cycle after a collision the held write's bank has neither a read nor a new
+write, because both come at most every other cycle, so the held write
+always retires in that cycle. A collision on the other bank in the same
+cycle loads the register as it empties. The entry of a held write is not
+read before it retires, because the base pass returns to an entry after
+128 cycles and the last update only reads. A core reset clears the valid
+bit.
+
+The macro sits behind the wrapper ``lgu_sram_64x256``. Its chip enable is
+low in every cycle without a read or a write, and in scan shift. The
+simulation model (``macros/fakeram7_64x256.sv`` in the derivative's copy)
+is written from the macro's Liberty and LEF, which give no function. It
+reads on an enabled cycle without write enable, writes the whole word
+with it, and leaves the read data unknown after a write. An unknown chip
+enable, write enable or address makes the whole array unknown.
+
+.. list-table:: Store of release 1.2 and of the derivative, per slice
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - 1.2
+     - 1.4
+   * - macros
+     - eight ``fakeregfile_64x64``, 1R1W, in four columns of two banks
+     - two ``fakeram7_64x256``, single-port
+   * - bank of entry (t, g)
+     - t[2]
+     - t[0]
+   * - word of entry (t, g)
+     - {t[1:0], g}
+     - {t[2:1], g}
+   * - macro area (LEF)
+     - 1,872.6 um2
+     - 3,112.2 um2
+   * - stated macro power on the workload
+     - 1.8 mW a macro
+     - 7.2 mW a macro (estimate)
+   * - write latency after the read
+     - three cycles
+     - three cycles, four when held
+
+The stated power of 7.2 mW scales the specification's 1.8 mW, which
+belongs to a register file moving 64 bits a cycle, to a macro moving 256
+bits a cycle at equal energy a bit. The power figures of the derivative
+are therefore estimates. The derivative's own build step writes a copy of
+the macro's Liberty without internal power, and its configurations read
+that copy. The Liberty's leakage (128.9 uW a macro) stays.
+
 Clocks, resets and modes
 ------------------------
 

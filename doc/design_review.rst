@@ -480,3 +480,15 @@ column were made for release 1.3 and passed (``runs/release-1.3.rst``).
      - The README's opening gives the state of every release and says
        what ``signoff/pending`` holds.
      - README.
+   * - R13-1
+     - ``make handoff`` of release 1.3 exited 2: the check of the slow
+       engine view against flat timing gave ``res_data[3]`` 12.2 ps less
+       late in the view, past its 10 ps.
+     - medium
+     - The check read the view's output tables at the 5 fF load alone,
+       while a timer adds the pin capacitance that the view gives for the
+       wire inside the engine. It now adds it, and fails an output without
+       one. The views and the tolerance are unchanged.
+     - ``make check-views-cases`` (a raised and a missing capacitance
+       fail); ``make handoff`` on release 1.3's build exits 0, with every
+       output within 1 ps at SS and FF (``runs/release-1.3.rst``).

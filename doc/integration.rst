@@ -248,11 +248,8 @@ commit 67edb14, signed off at both levels (``runs/release-1.3.rst``). The
 views are written at 1.2 GHz: the Liberty views of both levels at SS, TT
 and FF time every arc against the 0.833 ns clock, and the constraints of
 the hand-off (``slice_hs_*.sdc``, ``engine_hs_*.sdc``) set ``clk`` to
-833 ps. ``hclk`` stays at 400 MHz and the scan shift at 100 MHz. The slow
-engine view gives ``res_data[3]`` 12.2 ps less late than flat timing, past
-the 10 ps that the hand-off's check allows, so the chip should take that
-output's slow arrival from flat timing or add 12.2 ps to it. Every other
-port figure of both views is within 10 ps.
+833 ps. ``hclk`` stays at 400 MHz and the scan shift at 100 MHz. Every
+port figure of both engine views is within 10 ps of flat timing.
 
 The pins, pin order, outline, edge pin tables and function at the pins are
 release 1.2's, and the port budgets stay in ns: 0.5 ns outside the engine
@@ -393,7 +390,9 @@ check-views``. In the table, ``TOP`` is ``lgu_slice`` or ``lgu_engine`` and
 ``make check-views`` compares the engine's SS and FF views with flat timing
 of the engine and its slices at every port of the weight, activation and
 result streams and of AHB-Lite. Both sides see a 20 ps input transition and
-a 5 fF load. A port whose view differs by more than 10 ps fails the
+a 5 fF load. An output's tables are read at that load plus the pin
+capacitance that the view gives it, which is the wire inside the engine,
+as a timer reads them. A port whose view differs by more than 10 ps fails the
 check. The view's clock-to-output is taken with the chip's 5% derate on it.
 The worst port of each group of release 1.0 gave these figures (ps), with
 setup and hold as the requirement at the port.
@@ -409,24 +408,26 @@ setup and hold as the requirement at the port.
    * - Weight stream
      - -102.8 / -102.8
      - 203.2 / 203.2
-     - 678.5 / 679.0
-     - 329.7 / 329.5
+     - 678.5 / 679.3
+     - 329.7 / 329.6
    * - Activation stream
      - -52.8 / -53.0
      - 199.8 / 199.8
-     - 699.5 / 698.2
-     - 335.4 / 334.6
+     - 699.5 / 700.4
+     - 335.4 / 335.4
    * - Result stream
      - -27.5 / -28.4
      - 199.5 / 199.5
-     - 751.1 / 746.4
-     - 294.7 / 293.4
+     - 751.1 / 751.6
+     - 294.7 / 294.6
    * - AHB-Lite
      - 554.7 / 554.7
      - 34.2 / 34.2
-     - 365.3 / 364.5
-     - 141.4 / 140.8
+     - 365.3 / 365.5
+     - 141.4 / 141.4
 
-The largest difference over all 1,025 port figures of a corner is the
-result stream's clock-to-output at SS, where the view is 6.6 ps early
-(``res_data[9]``).
+The largest difference over all 1,025 port figures of a corner is 0.9 ps
+late in the view, on the result stream's clock-to-output at SS. Read at
+the 5 fF load alone, the tables had made the view up to 6.6 ps early
+(``res_data[9]``), and 12.2 ps early on release 1.3's ``res_data[3]``,
+whose wire inside the engine is the longest of any port.

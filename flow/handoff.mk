@@ -113,10 +113,19 @@ check-views-%: export CHECK_VIEW = $(engine_HANDOFF)/lgu_engine_$*.lib
 check-views-%: $(engine_HANDOFF)/lgu_engine_%.lib $(PLATFORM_DONE)
 	$(call flat_run,check_views,func,$*,check_views_$*)
 
-# a view with one wrong arc, which the check must refuse
+# views with one wrong arc, a wrong output capacitance or none, which the
+# check must refuse
 check-views-cases: $(engine_HANDOFF)/lgu_engine_slow.lib $(PLATFORM_DONE)
 	@mkdir -p $(FIGURES_DIR)/cases
 	$(PYTHON_EXE) $(ROOT)/scripts/shift_view_arc.py $< $(FIGURES_DIR)/cases/lgu_engine_slow.lib 'wgt_data[7]' setup_rising 25
 	! CHECK_VIEW=$(FIGURES_DIR)/cases/lgu_engine_slow.lib $(call flat_inputs,func,slow) \
 		$(FLAT_TIMER) $(ROOT)/scripts/check_views.tcl > $(FIGURES_DIR)/cases/check_views.log 2>&1
 	grep '^FAIL check_views: weight setup at slow differs by +2[0-9.]* ps at wgt_data\[7\]' $(FIGURES_DIR)/cases/check_views.log
+	sed '/pin("res_data\[9\]")/,/capacitance :/s/^\( *capacitance : \).*/\112.5;/' $< > $(FIGURES_DIR)/cases/lgu_engine_slow_load.lib
+	! CHECK_VIEW=$(FIGURES_DIR)/cases/lgu_engine_slow_load.lib $(call flat_inputs,func,slow) \
+		$(FLAT_TIMER) $(ROOT)/scripts/check_views.tcl > $(FIGURES_DIR)/cases/check_views_load.log 2>&1
+	grep '^FAIL check_views: result late at slow differs by +[0-9.]* ps at res_data\[9\]' $(FIGURES_DIR)/cases/check_views_load.log
+	sed '/pin("res_data\[9\]")/,/capacitance :/{/^ *capacitance :/d}' $< > $(FIGURES_DIR)/cases/lgu_engine_slow_no_load.lib
+	! CHECK_VIEW=$(FIGURES_DIR)/cases/lgu_engine_slow_no_load.lib $(call flat_inputs,func,slow) \
+		$(FLAT_TIMER) $(ROOT)/scripts/check_views.tcl > $(FIGURES_DIR)/cases/check_views_no_load.log 2>&1
+	grep '^FAIL check_views: res_data\[9\] has arcs but no capacitance in the view' $(FIGURES_DIR)/cases/check_views_no_load.log

@@ -42,8 +42,9 @@ the comparison of release 1.3's slow engine view with flat timing:
 
 Releases 1.0 and 1.2 passed the same comparison in the same run. The slow
 view gives one result output 12.2 ps less late than flat timing, against a
-tolerance of 10 ps; the other 1,024 figures are within it. The cause was
-not looked into, and it stays open.
+tolerance of 10 ps; the other 1,024 figures are within it. The cause is
+given under "Hand-off check of the views" below, and ``make handoff`` now
+exits 0.
 
 Every own figure of the four releases passed, release 1.1's worst paths
 through its change and the scan shift of every level included.
@@ -164,7 +165,8 @@ Targets
    * - views against flat timing at every port, SS and FF
      - within 10 ps
      - pass
-     - fast pass; slow misses by 12.2 ps at ``res_data[3]``
+     - pass, after the check's correction below (first run: slow missed
+       by 12.2 ps at ``res_data[3]``)
      - ``make check-views-hs``
 
 The study's classes before and after
@@ -397,11 +399,81 @@ Checksums (sha256)
 Release 1.3's DEFs equal those of the working builds of slice_hs-01 and
 engine_hs-03. Its GDS files carry the flow's time stamps.
 
+Hand-off check of the views
+---------------------------
+
+The path to ``res_data[3]`` at SS is the same stage for stage in flat
+timing and in a session set up as the view's: the collector's output
+flop, a slew buffer, an inverter and the output buffer, which drives
+4.76 fF of wire inside the engine and the 5 fF load. The clock reaches the
+flop 5.5 ps later in flat timing, which sees a 20 ps transition at ``clk``,
+and the view's tables take that transition as an index.
+
+.. code-block:: text
+
+   stage (late, SS)                          flat     view session
+   u_collector.res_data[3] flop CLK          417.16   411.67
+   flop QN, SDFHx3                          +115.29  +115.29
+   load_slew6601, BUFx5                      +56.92   +56.92
+   _22507_, INVx1                            +17.34   +17.34
+   output625, BUFx3, 9.76 fF                 +45.57   +45.57
+   res_data[3]                               665.67   660.17
+
+The view gives ``res_data[3]`` a pin capacitance of 4.7649 fF, the wire
+inside the engine, and its table starts at that figure. A timer adds it
+to the load on the net, and so reads 634.6 ps, or 666.3 ps with the 5%
+derate, 0.66 ps later than flat timing. The check had read the table at
+the 5 fF load alone (622.4 ps, 653.5 ps derated), which made the -12.2 ps.
+``res_data[3]`` has the longest wire of any engine port; in releases 1.0
+and 1.2 the same error made the views 6.6 and 5.9 ps early.
+
+The check now adds each output's pin capacitance to the load and fails an
+output that has arcs but no capacitance. ``make check-views-cases`` shows
+it failing on a view whose ``res_data[9]`` capacitance is raised to
+12.5 fF (+28.6 ps) and on one without it. The views, the tolerance and
+the layouts are unchanged (all 51 ``final.def``, ``final.gds`` and
+``final.odb`` files of the build kept their sha256, and
+``make release-checksums`` passed).
+
+``make handoff``, run again on the same build with the corrected check,
+exited 0:
+
+.. code-block:: text
+
+   FIGURE view slow result late flat_ps 703.2 view_ps 704.0 at res_data[87], largest difference +0.9 at res_data[235] over 257 ports
+   PASS check_views: 1025 port figures within 10.0 ps at slow
+   FIGURE view fast result early flat_ps 291.1 view_ps 290.9 at res_data[219], largest difference -0.3 at res_data[3] over 257 ports
+   PASS check_views: 1025 port figures within 10.0 ps at fast
+
+.. list-table:: Largest clock-to-output difference, view less flat (ps)
+   :header-rows: 1
+
+   * - release
+     - SS before
+     - SS after
+     - FF before
+     - FF after
+   * - 1.0
+     - -6.6
+     - +0.9
+     - -3.4
+     - -0.2
+   * - 1.2
+     - -5.9
+     - +1.0
+     - -2.7
+     - -0.2
+   * - 1.3
+     - -12.2
+     - +0.9
+     - -5.4
+     - -0.3
+
+Release 1.1's engine view and the typical views of every release are not
+compared with flat timing by any target.
+
 Open and unchecked
 ------------------
-
-* The slow engine view differs from flat timing by 12.2 ps at
-  ``res_data[3]``, past the hand-off's 10 ps; ``make handoff`` fails on it.
 
 * Hold is thin in the top: +2.4 ps at sign-off and +2.7 ps flat at FF, on
   the weight port into the weight buffer.

@@ -4,14 +4,16 @@ if {![info exists ::env(CHECK_VIEW)] || ![file isfile $::env(CHECK_VIEW)] || ![f
     exit 1
 }
 
-# {pin {arc ...}} of one cell's Liberty, each arc a dict of related_pin,
-# timing_type, early (an sdf_cond is given) and its tables
+# {pin {arc ...}} and {pin capacitance} of one cell's Liberty, each arc a
+# dict of related_pin, timing_type, early (an sdf_cond is given) and its
+# tables
 proc read_view {path} {
     set file [open $path r]
     set text [string map [list "\\\n" ""] [read $file]]
     close $file
     set templates {}
     set pins {}
+    set capacitances {}
     set stack {}
     set number 0
     foreach line [split $text "\n"] {
@@ -61,12 +63,14 @@ proc read_view {path} {
             dict set arc $key $value
         } elseif {[lindex $stack end] eq "timing" && [regexp {^sdf_cond\s*:} $line]} {
             dict set arc early 1
+        } elseif {[lindex $stack end] eq "pin" && [regexp {^capacitance\s*:\s*([-+.0-9eE]+)\s*;$} $line -> value]} {
+            dict set capacitances $pin $value
         }
     }
     if {[llength $stack]} {
         error "$path: [llength $stack] groups left open"
     }
-    return $pins
+    return [list $pins $capacitances]
 }
 
 # a table with its axes named after the template's variables
@@ -133,10 +137,11 @@ proc lookup {table variables} {
 }
 
 # the engine's view
-if {[catch {read_view $::env(CHECK_VIEW)} pins]} {
-    puts "FAIL check_views: cannot read $::env(CHECK_VIEW): $pins"
+if {[catch {read_view $::env(CHECK_VIEW)} parsed]} {
+    puts "FAIL check_views: cannot read $::env(CHECK_VIEW): $parsed"
     exit 1
 }
+lassign $parsed pins capacitances
 puts "view $::env(CHECK_VIEW) with [dict size $pins] timed pins"
 
 # flat engine with the mode's clocks, exceptions and parasitics
@@ -232,7 +237,14 @@ dict for {group ports} $groups {
             set view(setup) [view_figure $pins $name setup_rising 0 max $variables]
             set view(hold) [view_figure $pins $name hold_rising 0 max $variables]
         } else {
-            set variables [list input_net_transition $clock_transition total_output_net_capacitance $load]
+            # The view gives an output the capacitance of its wire inside the
+            # engine, and its tables start there. A timer adds that to the
+            # load on the net, so it is added here too.
+            if {[dict exists $pins $name] && ![dict exists $capacitances $name]} {
+                fail "$name has arcs but no capacitance in the view"
+            }
+            set pin_capacitance [expr {[dict exists $capacitances $name] ? [dict get $capacitances $name] : 0.0}]
+            set variables [list input_net_transition $clock_transition total_output_net_capacitance [expr {$load + $pin_capacitance}]]
             set flat(late) [port_figure $port arrival_max]
             set flat(early) [port_figure $port arrival_min]
             foreach {check early pick} {late 0 max early 1 min} {

@@ -234,3 +234,4 @@ include $(ROOT)/flow/lp_figures.mk
 include $(ROOT)/flow/lp_release.mk
 include $(ROOT)/flow/hs.mk
 include $(ROOT)/flow/hs_release.mk
+include $(ROOT)/flow/sp.mk

@@ -56,3 +56,6 @@ engine_hs-01,engine (release 1.3),patched copy of 75f16b8,GDS (sign-off at first
 engine_hs-02,engine (release 1.3),patched copy of 75f16b8,global route (trial: port registers moved within 20 um of their pins),-30.3,-142.3,,2 tracks (2 gcell edges),not run,,engine_hs-01.rst
 engine_hs-03,engine (release 1.3),patched copy of 75f16b8,GDS (sign-off: SIGNOFF PASS),17.2,0,2.4,0,0,5482.6,engine_hs-01.rst
 release-1.3,both (release 1.3),patched copy of 75f16b8,GDS (clean make signoff of 67edb14: seven SIGNOFF PASS; both release runs PASS),17.2,0,2.4,0,0,5482.6,release-1.3.rst
+slice_sp-01,slice (release 1.4),patched copy of e4cbcda,GDS and views (flow only; sign-off early and design checks only),36.4,0,8.1,1 track (1 gcell edge),0,1945.9,slice_sp-01.rst
+slice_sp-02,slice (release 1.4),patched copy of e4cbcda,detailed route (trial: every store cell held in the channel),30.6,0,,580 tracks (506 gcell edges),0,,slice_sp-01.rst
+slice_sp-03,slice (release 1.4),patched copy of e4cbcda,detailed route (trial: the store cells but the read registers held in the channel),18.4,0,,311 tracks (248 gcell edges),0,,slice_sp-01.rst

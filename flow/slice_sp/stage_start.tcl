@@ -1,0 +1,2 @@
+# power of the test run, priced by this stage
+source $::env(PROJECT_ROOT)/tools/power_test.tcl

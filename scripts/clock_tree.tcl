@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] flat_timing_read.tcl]
 set insertion_limit 600.0
 set skew_limit 100.0
 
-# sinks of the core clock: flops and the register files' clock pins
+# sinks of the core clock: flops and the macros' clock pins
 # Clock gates pass the clock on, so their pins are inner nodes of the tree.
 set sinks {}
 set macro_pins 0
@@ -13,13 +13,13 @@ foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
     if {[string match ICG* $cell]} {
         continue
     }
-    if {$cell eq "fakeregfile_64x64"} {
+    if {$cell in $macro_cells} {
         incr macro_pins
     }
     lappend sinks $pin
 }
 if {[llength $sinks] == 0 || $macro_pins == 0} {
-    fail "[llength $sinks] clock sinks with $macro_pins register-file pins: the tree was not traced"
+    fail "[llength $sinks] clock sinks with $macro_pins macro clock pins: the tree was not traced"
 }
 
 # late arrivals from the clk pin
@@ -44,7 +44,7 @@ foreach pin $sinks {
 set skew [expr {$latest - $earliest}]
 
 puts "clock tree of $::env(FLAT_ENGINE_NETLIST) with $slice_copies x $::env(FLAT_SLICE_NETLIST), $mode at $corner"
-puts "[llength $sinks] sinks of clk, $macro_pins of them register-file clock pins"
+puts "[llength $sinks] sinks of clk, $macro_pins of them macro clock pins"
 puts [format "latest   %7.1f ps at %s" $latest $latest_pin]
 puts [format "earliest %7.1f ps at %s" $earliest $earliest_pin]
 puts [format "FIGURE clock %s insertion_ps %.1f skew_ps %.1f" $corner $latest $skew]

@@ -43,7 +43,25 @@ foreach liberty $libraries {
         read_liberty $liberty
     }
 }
-read_liberty $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+# macros, the register file unless FLAT_MACRO_LIBERTY lists other views, each
+# holding one macro of its own name
+set macro_libraries [list $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib]
+if {[info exists ::env(FLAT_MACRO_LIBERTY)] && $::env(FLAT_MACRO_LIBERTY) ne ""} {
+    set macro_libraries $::env(FLAT_MACRO_LIBERTY)
+}
+set macro_cells {}
+foreach liberty $macro_libraries {
+    if {![file readable $liberty]} {
+        fail "cannot read $liberty (FLAT_MACRO_LIBERTY)"
+    }
+    read_liberty $liberty
+    set macro [file rootname [file tail $liberty]]
+    if {[llength [get_lib_cells -quiet */$macro]] == 0} {
+        fail "$liberty holds no cell $macro"
+    }
+    lappend macro_cells $macro
+}
 
 # netlists
 read_verilog $::env(FLAT_SLICE_NETLIST)
@@ -59,10 +77,12 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# The register file has only a typical view. Its own level's constraints
-# give it twice the derate, and the engine's do not name it.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+# The macros have only a typical view. Their own level's constraints give
+# them twice the derate, and the engine's do not name them.
+foreach macro $macro_cells {
+    set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
+    set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
+}
 
 # parasitics, one copy of the slice's for every instance
 read_spef $::env(FLAT_ENGINE_SPEF)

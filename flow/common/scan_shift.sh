@@ -89,9 +89,14 @@ for block in $blocks; do
     flops=$((flops + copies * block_flops))
 done
 
+# macro models, the register file's unless MACRO_MODELS names others
+macro_models=${MACRO_MODELS:-$root/macros/fakeregfile_64x64.sv}
+for model in $macro_models; do
+    [ -s "$model" ] || { echo "FAIL scan shift: cannot read $model"; exit 1; }
+done
 ${VERILATE:?no simulator given} --binary --timing -O2 -j "${THREADS:-4}" --top-module scan_shift_tb \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
     --x-initial unique --x-assign unique -DFLOPS="$flops" -DSYNC_FLOPS="$sync_flops" \
-    cells.v clock_gates.sv "$root/macros/fakeregfile_64x64.sv" $blocks "$netlist" "$testbench" \
+    cells.v clock_gates.sv $macro_models $blocks "$netlist" "$testbench" \
     --Mdir obj > build.log 2>&1 || { tail -20 build.log; exit 1; }
 ./obj/Vscan_shift_tb +verilator+rand+reset+2 +verilator+seed+7 ${chain_list:+"+chains=$chain_list"}

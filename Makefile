@@ -235,5 +235,5 @@ include $(ROOT)/flow/lp_release.mk
 include $(ROOT)/flow/hs.mk
 include $(ROOT)/flow/hs_release.mk
 include $(ROOT)/flow/sp.mk
-include $(ROOT)/flow/sp.mk
+include $(ROOT)/flow/sp_engine.mk
 include $(ROOT)/flow/sp_bench.mk

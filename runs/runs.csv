@@ -59,3 +59,4 @@ release-1.3,both (release 1.3),patched copy of 75f16b8,GDS (clean make signoff o
 slice_sp-01,slice (release 1.4),patched copy of e4cbcda,GDS and views (flow only; sign-off early and design checks only),36.4,0,8.1,1 track (1 gcell edge),0,1945.9,slice_sp-01.rst
 slice_sp-02,slice (release 1.4),patched copy of e4cbcda,detailed route (trial: every store cell held in the channel),30.6,0,,580 tracks (506 gcell edges),0,,slice_sp-01.rst
 slice_sp-03,slice (release 1.4),patched copy of e4cbcda,detailed route (trial: the store cells but the read registers held in the channel),18.4,0,,311 tracks (248 gcell edges),0,,slice_sp-01.rst
+engine_sp-01,engine (release 1.4),patched copy of cad6c53,GDS and views (flow only; flat timing passes; sign-off early and design checks only),39.1,0,2.6,0,0,5365.4,engine_sp-01.rst

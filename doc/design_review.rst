@@ -492,3 +492,69 @@ column were made for release 1.3 and passed (``runs/release-1.3.rst``).
      - ``make check-views-cases`` (a raised and a missing capacitance
        fail); ``make handoff`` on release 1.3's build exits 0, with every
        output within 1 ps at SS and FF (``runs/release-1.3.rst``).
+
+Release 1.4 plan review
+-----------------------
+
+Release 1.4 is a derivative whose partial-sum store is built on two
+single-port ``fakeram7_64x256`` a slice. Two reviewers with no part in the
+plan read the requirements and the whole plan with its release 1.4 section
+as first written, and checked it against release 1.0's RTL, floorplan and
+pin scripts, the interface specification and the kit's views of both
+macros. Both found SR-1, and SR-2 and SR-3 came from one reviewer each. No
+requirement was eased. The plan was changed as below before the first
+script, and the runs in the last column were made for the derivative's
+first full pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR-1
+     - One write-data net shared by both banks cannot carry two writes in
+       one cycle. Steps at the pins in cycles n (bank 0), n+1 (bank 1) and
+       n+3 (bank 0), with n+2 and n+4 idle, hold step n's write behind step
+       n+3's read, and it retires at n+6 on bank 0 while step n+1's write
+       goes in at n+6 on bank 1. The distributor's issue order avoids the
+       case, but the store would rest on that order without saying so.
+     - medium
+     - Each bank has its own write-data select, between the holding
+       register and the lanes' sums, and its own write-data net. One
+       holding register then serves any pattern of idle cycles.
+     - The store's unit bench with random idle cycles against a reference
+       memory, eight seeds, with 53 to 151 collisions and 10 to 29
+       two-write cycles a seed, and its checker on both banks' ports
+       (``make sp-store-bench``, ``sp-store-bench-verilator``); 46 of 50
+       mutants killed, the other four equivalent (``make
+       sp-store-mutants``); the released slice bench with the checker
+       bound, one to five two-write cycles a seed (``make
+       sp-slice-bench``); the locked benches on the derivative's RTL
+       (``make sp-engine-bench``, and the bench in sign-off).
+   * - SR-2
+     - The macro's internal power is not removed for the derivative.
+       Release 1.0's platform step strips only the register file's, and
+       the kit's 1.345 pJ a clock edge would add about 2.96 mW a macro on
+       top of the stated 7.2 mW.
+     - low
+     - The derivative's own build step writes a copy of the macro's
+       Liberty without internal power into its own build folder, and every
+       flow step and configuration of the derivative reads that copy.
+     - ``make sp-liberty-check`` on the copy, on the slice flow's library
+       lists and on both configurations, and its failing run on the kit's
+       own file (``make sp-liberty-check-cases``); ``macro_power_mw`` in
+       slice_sp's sign-off report.
+   * - SR-3
+     - Spreading the engine pins along the taller edges puts ``wgt_valid``
+       about 48 um and ``res_ready`` about 115 um off the spine, costing
+       about 20 and 60 ps on the same-cycle handshake paths.
+     - medium
+     - The derivative keeps release 1.0's pin order and pin placement,
+       packed about the spine's middle on the west and east edges.
+     - The committed pin tables (``doc/pins/engine_sp``, release 1.0's
+       order and layers, moved with the spine); engine_sp setup at SS in
+       func with the port paths in the worst-path list (engine_sp-01).

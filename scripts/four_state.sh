@@ -5,7 +5,8 @@
 # a file list as its last argument, and CELL_MODELS the command that writes
 # cell models to its first argument from the Liberty files after it.
 # FOUR_STATE_SOURCE names another folder with rtl, macros and tb, such as a
-# patched copy of the repository's.
+# patched copy of the repository's. FOUR_STATE_MACRO_MODELS names the macro
+# models, by default the register file's in that folder.
 set -e
 work=$1
 here=$(cd "$(dirname "$0")" && pwd)
@@ -32,6 +33,13 @@ for folder in rtl/lib rtl/slice rtl/top macros tb; do
     fi
 done
 source_root=$(cd "$source_root" && pwd)
+macro_models=${FOUR_STATE_MACRO_MODELS:-$source_root/macros/fakeregfile_64x64.sv}
+for model in $macro_models; do
+    if [ ! -s "$model" ]; then
+        echo "FAIL four_state: cannot read $model"
+        exit 1
+    fi
+done
 shift
 for file in "$@"; do
     if [ ! -s "$file" ]; then
@@ -76,7 +84,9 @@ fi
 {
     echo "$work/cells.v"
     echo "$work/clock_gates.sv"
-    echo "$source_root/macros/fakeregfile_64x64.sv"
+    for model in $macro_models; do
+        echo "$model"
+    done
     for file in $design; do
         echo "$file"
     done

@@ -7,6 +7,14 @@
 set limit_pct 32.0
 set slice_copies 8
 
+# VT_SHARE_MACROS lists the macro masters as glob patterns, and
+# VT_SHARE_EACH_LEVEL=1 holds the slice and the top to the limit as well.
+set macro_patterns {fakeregfile_*}
+if {[info exists ::env(VT_SHARE_MACROS)] && $::env(VT_SHARE_MACROS) ne ""} {
+    set macro_patterns $::env(VT_SHARE_MACROS)
+}
+set each_level [expr {[info exists ::env(VT_SHARE_EACH_LEVEL)] && $::env(VT_SHARE_EACH_LEVEL) eq "1"}]
+
 if {[llength $argv] != 2} {
     puts stderr "usage: vt_share.tcl SLICE_FILE ENGINE_FILE (each a Verilog netlist or a DEF)"
     exit 2
@@ -62,6 +70,16 @@ proc masters {path} {
     return $found
 }
 
+proc macro_master {master} {
+    global macro_patterns
+    foreach pattern $macro_patterns {
+        if {[string match $pattern $master]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # counts by class
 proc classify {path} {
     set counts [dict create LVT 0 RVT 0 SLVT 0 physical 0 macro 0 lgu_slice 0]
@@ -72,7 +90,7 @@ proc classify {path} {
             dict incr counts [dict get {R RVT L LVT SL SLVT} $flavor]
         } elseif {$master eq "lgu_slice"} {
             dict incr counts lgu_slice
-        } elseif {[string match fakeregfile_* $master]} {
+        } elseif {[macro_master $master]} {
             dict incr counts macro
         } else {
             fail "$path: instance of $master, which is neither a kit cell nor a known macro"
@@ -120,9 +138,24 @@ report slice $slice
 report top $top
 report engine $engine
 
+if {$each_level} {
+    foreach {name counts} [list slice $slice top $top] {
+        set level_slvt [share $counts SLVT]
+        if {$level_slvt > $limit_pct} {
+            puts [format "FAIL vt_share: SLVT is %.1f%% of the %s's cells, limit %.0f%%" $level_slvt $name $limit_pct]
+            exit 1
+        }
+    }
+}
+
 set slvt [share $engine SLVT]
 if {$slvt > $limit_pct} {
     puts [format "FAIL vt_share: SLVT is %.1f%% of the engine's cells, limit %.0f%%" $slvt $limit_pct]
     exit 1
 }
-puts [format "PASS vt_share: SLVT is %.1f%% of the engine's cells, limit %.0f%%" $slvt $limit_pct]
+if {$each_level} {
+    puts [format "PASS vt_share: SLVT is %.1f%% of the engine's cells, %.1f%% of the slice's and %.1f%% of the top's, limit %.0f%%" \
+        $slvt [share $slice SLVT] [share $top SLVT] $limit_pct]
+} else {
+    puts [format "PASS vt_share: SLVT is %.1f%% of the engine's cells, limit %.0f%%" $slvt $limit_pct]
+}

@@ -765,6 +765,60 @@ are therefore estimates. The derivative's own build step writes a copy of
 the macro's Liberty without internal power, and its configurations read
 that copy. The Liberty's leakage (128.9 uW a macro) stays.
 
+Floorplans and RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is frozen at the commit that fixes these outlines in
+its floorplan scripts. A later RTL change needs a reason from a report, a
+review or a failing test.
+
+.. list-table:: Outlines fixed at the derivative's RTL freeze
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - slice (``slice_sp``)
+     - engine (``engine_sp``)
+   * - die
+     - (0, 0) to (100.116, 100.170) um, 10,028.6 um2
+     - (0, 0) to (465.480, 232.740) um, 108,335.8 um2
+   * - core
+     - (1.080, 1.080) to (99.036, 99.090) um, 97.956 x 98.010 um,
+       9,600.7 um2
+     - the die
+   * - set in
+     - ``flow/slice_sp/config.mk`` (``SLICE_CORE_WIDTH``,
+       ``SLICE_CORE_HEIGHT``; ``CORE_MARGIN`` of 1.08 um)
+     - ``flow/engine_sp/config.mk`` (``DIE_AREA``, and the slice size
+       that the pin step checks)
+
+The slice core was sized from the trial netlist (1,683.0 um2 of cells, or
+1,874.8 um2 with flops at the area of their scan twins, and 3,112.2 um2 of
+macros) at 52%, kept square so that the engine stays 2:1, and rounded to
+site pairs and rows: 363 rows of 0.27 um and 97.956 um of width, 51.94% at
+the floorplan. The floorplan step now stops the flow when a netlist fills
+this core outside 51 to 53%, or leaves less than 23 um between the banks.
+
+Both banks stand at the slice's north edge, away from the pins on the south
+edge, flush with the core's west and east edges. The west bank is mirrored
+(MY) and the east bank is not (R0), so their pin edges face each other
+across a channel of 31.442 um (x from 34.330 to 65.772 um), and bit b of
+both banks lies at the same height. The banks' south edge is at
+y = 52.272 um, on the M4 pitch. Placement is left free: two trials that
+held the store logic in the channel by a region overflowed at global
+routing (runs/slice_sp-01.rst). Free placement puts 213 of 256 read
+registers, 221 of 256 bank selects, the whole holding register and all
+512 write selects in the channel, and the rest within 10 um below the
+banks.
+
+The engine is release 1.0's floorplan around the larger slice: two rows of
+four slices, the south row mirrored, 9.996 um channels, a spine of
+30.40 um and end margins of 17.52 um, at 2:1. The pins keep release 1.0's
+order, layers and pitch, packed about the spine's middle. ``clk`` enters
+at the northeast corner, and its trunk takes two hops of about 112 um to
+the middle of the spine, where an H-tree in a strip of its own feeds the
+eight slice clock pins.
+
 Clocks, resets and modes
 ------------------------
 

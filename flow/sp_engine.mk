@@ -6,6 +6,7 @@ SP_SLICE_DIR ?= $(BUILD)/slice_sp
 export SP_SLICE_DIR
 SP_ENGINE_SLICE_LEF = $(SP_SLICE_DIR)/lgu_slice.lef
 SP_ENGINE_SLICE_LIB_SLOW = $(SP_SLICE_DIR)/lgu_slice_slow.lib
+SP_ENGINE_SLICE_LIB_FAST = $(SP_SLICE_DIR)/lgu_slice_fast.lib
 
 engine_sp_TOP := $(engine_TOP)
 engine_sp_RTL = $(sort $(wildcard $(SP_SOURCE)/rtl/lib/*.sv) $(wildcard $(SP_SOURCE)/rtl/top/*.sv))
@@ -13,7 +14,8 @@ engine_sp_PARAMETERS := $(engine_PARAMETERS)
 engine_sp_RESETS := $(engine_RESETS)
 engine_sp_SDC = $(ROOT)/constraints/engine_sp_flow.sdc
 engine_sp_FLOORPLAN_FILES = $(filter-out $(SLICE_LEF) $(SLICE_LIB_SLOW),$(engine_FLOORPLAN_FILES)) \
-	$(addprefix $(ROOT)/flow/engine_sp/,config.mk pins.tcl) $(SP_ENGINE_SLICE_LEF) $(SP_ENGINE_SLICE_LIB_SLOW)
+	$(addprefix $(ROOT)/flow/engine_sp/,config.mk pins.tcl) $(SP_ENGINE_SLICE_LEF) $(SP_ENGINE_SLICE_LIB_SLOW) \
+	$(SP_ENGINE_SLICE_LIB_FAST)
 engine_sp_PLACE_FILES := $(engine_PLACE_FILES) $(ROOT)/flow/engine_sp/config.mk \
 	$(addprefix $(ROOT)/flow/engine_lp/,stage_start.tcl global_place_end.tcl) $(ROOT)/flow/common/enable_tree.tcl \
 	$(ROOT)/tools/power_test.tcl $(LP_DIR)/power_test/engine_ports.vcd
@@ -36,6 +38,10 @@ $(KEYS)/engine_sp_slice_views.key: FORCE $(SP_MACRO_LIBERTY)
 $(BUILD)/engine_sp/synth.v: SLOW_LIBS := $(SP_SLOW_LIBS) $(SP_ENGINE_SLICE_LIB_SLOW)
 $(BUILD)/engine_sp/synth.v: $(KEYS)/engine_sp_slice_views.key
 
+# The keys hash the slice's views, so they are made first.
+$(KEYS)/engine_sp_slice_views.key: $(SP_ENGINE_SLICE_LIB_SLOW)
+$(KEYS)/engine_sp_floorplan.key: $(SP_ENGINE_SLICE_LEF) $(SP_ENGINE_SLICE_LIB_SLOW) $(SP_ENGINE_SLICE_LIB_FAST)
+
 $(eval $(call level_rules,engine_sp))
 $(eval $(call layout_rules,engine_sp))
 
@@ -45,7 +51,7 @@ $(SP_ENGINE_VIEWS): $(BUILD)/engine_sp/lgu_engine_%.lib: $(SP_SLICE_DIR)/lgu_sli
 $(SP_ENGINE_VIEWS): private export VIEW_BLOCK_LIBERTY = $(SP_SLICE_DIR)/lgu_slice_$*.lib
 
 # the merge takes the slice's layout
-$(BUILD)/engine_sp/final.gds: $(wildcard $(SP_SLICE_DIR)/final.gds)
+$(BUILD)/engine_sp/final.gds: $(SP_SLICE_DIR)/final.gds
 
 # the layout prices power on release 1.2's bench run of the ports
 $(KEYS)/engine_sp_place.key: $(LP_DIR)/power_test/engine_ports.vcd

@@ -20,6 +20,12 @@ export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/engine_sp/synth.v
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/engine_sp_flow.sdc
 
 # floorplan
+# The outline is fixed at the RTL freeze: release 1.0's geometry around a
+# slice of 100.116 x 100.170 um, held at 2:1. The pin step stops when the
+# slice's abstract has another size.
+export ENGINE_SP_SLICE_SIZE = 100.116 100.170
+export DIE_AREA = 0 0 465.480 232.740
+export CORE_AREA = $(DIE_AREA)
 export FOOTPRINT_TCL = $(ENGINE_SP_FLOW)/pins.tcl
 
 # The repair may drive a scan enable with a clock inverter, which the

@@ -14,9 +14,13 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 export ADDITIONAL_LIBS = $(PROJECT_ROOT)/build/sp/lib/fakeram7_64x256.lib
 
 # floorplan
-# The core is square, at 52% of cells and macros, so that the engine stays
-# 2:1. The channel must be at least as wide as the banks' pin escape and
-# store logic need.
+# The core is fixed at the RTL freeze. It was sized from the trial netlist
+# at 52% of cells and macros and kept square, so that the engine stays 2:1:
+# a die of 100.116 x 100.170 um with 1.08 um margins. The floorplan stops
+# when the netlist fills it outside 51 to 53%, or when the channel is
+# narrower than the banks' pin escape and store logic need.
+export SLICE_CORE_WIDTH = 97.956
+export SLICE_CORE_HEIGHT = 98.010
 export PRE_FLOORPLAN_TCL = $(SLICE_SP_FLOW)/floorplan.tcl
 export SLICE_UTILIZATION_MIN = 0.51
 export SLICE_UTILIZATION_MAX = 0.53

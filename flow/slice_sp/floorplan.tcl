@@ -1,6 +1,6 @@
-# core size from the netlist
+# utilization of the fixed core
 # Flops are counted at the area of their scan twins, because the scan
-# swap comes after the core is fixed.
+# swap comes after the floorplan.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site NULL
@@ -41,11 +41,13 @@ if {$macros != 2} {
     utl::error FLW 901 "expected the store's two banks, found $macros macros"
 }
 
-# square core
-set core_area [expr {($cell_area + $macro_area) / $::env(SLICE_UTILIZATION)}]
-set width [expr {sqrt($core_area)}]
-set width [expr {ceil($width / $site_width / 2) * 2 * $site_width}]
-set height [expr {ceil($core_area / $width / $row_height) * $row_height}]
+# core fixed at the RTL freeze
+set width $::env(SLICE_CORE_WIDTH)
+set height $::env(SLICE_CORE_HEIGHT)
+if {abs($width / $site_width / 2 - round($width / $site_width / 2)) > 1e-6
+    || abs($height / $row_height - round($height / $row_height)) > 1e-6} {
+    utl::error FLW 906 "core $width x $height um is not a whole number of site pairs and rows"
+}
 if {$width < 2 * $macro_width + $::env(SLICE_CHANNEL_WIDTH)} {
     utl::error FLW 903 [format "core width %.2f um leaves less than %.1f um between the banks" \
         $width $::env(SLICE_CHANNEL_WIDTH)]

@@ -24,7 +24,8 @@ export SDC_FILE ?= $(PROJECT_ROOT)/constraints/engine_sp_flow.sdc
 # slice of 100.116 x 100.170 um, held at 2:1. The pin step stops when the
 # slice's abstract has another size.
 export ENGINE_SP_SLICE_SIZE = 100.116 100.170
-export DIE_AREA = 0 0 465.480 232.740
+export ENGINE_SP_DIE_SIZE = 465.480 232.740
+export DIE_AREA = 0 0 $(ENGINE_SP_DIE_SIZE)
 export CORE_AREA = $(DIE_AREA)
 export FOOTPRINT_TCL = $(ENGINE_SP_FLOW)/pins.tcl
 

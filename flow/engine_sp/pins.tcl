@@ -13,8 +13,8 @@ if {abs($slice_width - $frozen_width) > 1e-3 || abs($slice_height - $frozen_heig
 }
 set die [[ord::get_db_block] getDieArea]
 set die_size [format "%.3f %.3f" [expr {double([$die dx]) / $slice_dbu}] [expr {double([$die dy]) / $slice_dbu}]]
-if {$die_size ne [format "%.3f %.3f" {*}[lrange $::env(DIE_AREA) 2 3]]} {
-  utl::error FLW 913 "die $die_size um differs from DIE_AREA $::env(DIE_AREA)"
+if {$die_size ne [format "%.3f %.3f" {*}$::env(ENGINE_SP_DIE_SIZE)]} {
+  utl::error FLW 913 "die $die_size um, frozen at $::env(ENGINE_SP_DIE_SIZE) um"
 }
 
 source $::env(ENGINE_FLOW_DIR)/pins.tcl

@@ -278,6 +278,100 @@ hs-port-registers``). The distances are figures. ``make
 hs-port-registers-cases`` shows that it refuses a port that does not
 exist and a port that reaches no register (``hreadyout``).
 
+Release 1.4 derivative
+----------------------
+
+The derivative keeps release 1.2's bench, model and unit benches. Its
+sources are the released files with ``eco/*.patch``, ``lp/*.patch`` and
+``sp/rtl.patch`` applied to ``build/sp/source``. Sign-off of ``slice_sp``
+and ``engine_sp`` runs the eleven runs of release 1.2 on that copy and on
+the final netlists, and measures coverage and mutants at release 1.2's
+bars. ``make sp-engine-bench`` runs every case that the designs of
+releases 1.0 to 1.2 list, and ``make sp-top-benches`` the unit benches of
+the register block and the distributor.
+
+The store has a unit bench of its own (``tests/store_sp``), written from
+the plan's description of the store. It drives ``lgu_psum_store`` with the
+slice controller's timing: base steps with tokens innermost, random token
+and group patterns and random idle cycles between steps, each a
+read-modify-write that adds a random addend to the captured data. A
+reference memory checks every captured read. Each run also holds a reset
+in mid-traffic and a scan-shift phase, and the slice controller is fed the
+same steps, so that its store requests must match the bench's. A checker
+on both banks' macro ports asserts that:
+
+* no bank takes a read and a write in one cycle, and its chip enable,
+  write enable and address agree with the request that is due;
+* a held write retires in the next cycle, and its bank takes no other
+  access then;
+* chip enable is low in every cycle without a read or a write, and in scan
+  shift.
+
+The bench counts collisions (a write meeting a read of its bank) and
+cycles in which both banks are written, and fails when either count is
+zero. Eight seeds run in the project's simulator and in Verilator, with
+equal figures, about 3,000 cycles each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - collisions
+     - 58
+     - 57
+     - 53
+     - 76
+     - 126
+     - 100
+     - 95
+     - 151
+   * - two-write cycles
+     - 10
+     - 14
+     - 10
+     - 14
+     - 28
+     - 19
+     - 18
+     - 29
+
+With the holding register taken out of a copy of the store, every seed
+fails: seed 1 gives 176 errors (a held write not retired, read data
+unknown where the reference has a value, no cycle writing both banks).
+``make sp-store-mutants`` draws 50 mutants on the store and the bank
+mapping. The bench kills 46, and the other four are equivalent:
+
+* the address select with the held write ahead of the read, because a held
+  write's bank is never read in the cycle it retires;
+* the holding register's clock gate always open, because the register is
+  read only in the cycle after it loads;
+* the held bank taken from ``read_bank``, because the register loads only
+  on a collision, where both requests name the same bank;
+* ``held_valid`` without its reset, because the controller makes no
+  request from the second reset cycle on and a core reset lasts at least
+  four cycles.
+
+The checker is also bound into every slice of the released slice bench
+(``make sp-slice-bench``, seeds 1 to 4: 30 to 42 collisions and one to
+five two-write cycles) and of the engine bench (``make
+sp-engine-collisions``). In the engine bench the real controller makes no
+collision in ``workload``, and 32 in ``stalls`` (four a slice, 16 of them
+as a held write retires) under the project's simulator, but none under
+Verilator, whose ``stalls`` run takes 26,217 cycles against 34,801. The
+difference comes from an ordering race in the locked bench. No engine run
+makes a cycle with two writes. Sign-off runs the bench in Verilator, so
+its runs never reach the holding register. Its mutants check on
+``engine_sp`` passes with one survivor, ``held_bank`` inverted in the
+retire, which the store's unit bench kills.
+
 Own checks
 ----------
 

@@ -292,6 +292,50 @@ patterns must be generated again from the chain lists of release 1.3's
 hand-off (``scan_chains.txt`` of each level). Chain count, ports, clock
 domains and lengths are release 1.2's.
 
+Release 1.4 derivative
+----------------------
+
+The derivative builds the partial-sum store of each slice on two
+single-port ``fakeram7_64x256`` instead of eight register files, so the
+chip places and tests 16 macros an engine instead of 64. It is not
+released: its first full pass is signed off at neither level, because the
+engine misses hold at FF by 2.5 ps on the weight port
+(``runs/sp-pass-01.rst``). ``make handoff`` writes its files, from that
+pass, to ``build/handoff/slice_sp`` and ``build/handoff/engine_sp``, and
+their manifests name the failing sign-off runs.
+
+Function, ports, pin order, clocks, modes and port budgets are release
+1.1's at 1.1 GHz. The outline is larger: the slice is 100.116 x
+100.170 um and the engine 465.480 x 232.740 um, both fixed at the
+derivative's RTL freeze. The pins keep release 1.0's order, layers and
+pitch about the spine's middle, which is 15.1 um further north, and the
+edge pin tables are in ``doc/pins/engine_sp``. The power figures rest on
+the derivative's stated power of 7.2 mW a macro and are estimates.
+
+.. list-table:: Mean clock arrival at the port registers, derivative's first pass
+   :header-rows: 1
+
+   * - corner
+     - ``clk``
+     - change from 1.2
+     - ``hclk``
+     - change from 1.2
+   * - SS
+     - 442.9 ps
+     - +21.0 ps
+     - 126.8 ps
+     - +18.0 ps
+   * - TT
+     - 335.1 ps
+     - +21.1 ps
+     - 86.5 ps
+     - +11.1 ps
+   * - FF
+     - 274.2 ps
+     - +20.8 ps
+     - 64.3 ps
+     - +7.4 ps
+
 Not analysed or not signed off
 ------------------------------
 

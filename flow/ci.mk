@@ -13,9 +13,10 @@ CI_MUTANT_CORES ?= 4
 SIGNOFF ?= signoff
 
 # longest first
-CI_STEPS := engine-mutants eco-mutants lp-mutants hs-mutants slice-mutants slice-flow engine-bench slice-bench eco-bench \
-	lp-bench hs-bench hs-flow slice-equivalence slice-early engine-early slice-targets four-state eco-top-benches \
-	lp-top-benches hs-top-benches top-benches lp-idle-bytes hs-early hs-targets
+CI_STEPS := engine-mutants eco-mutants lp-mutants hs-mutants sp-mutants slice-mutants slice-flow engine-bench \
+	slice-bench eco-bench lp-bench hs-bench sp-bench hs-flow sp-flow slice-equivalence slice-early engine-early \
+	sp-early sp-benches sp-store slice-targets four-state eco-top-benches lp-top-benches hs-top-benches top-benches \
+	lp-idle-bytes hs-early hs-targets sp-liberty-check
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -179,3 +180,35 @@ ci-hs-targets: ci-hs-flow
 	$(call ci_step,hs-targets,CHECK_LEVEL=slice CHECK_DEF=$(BUILD)/slice_hs/place.def CHECK_STITCHED=1 \
 		CHECK_CONFIG="$(ROOT)/flow/slice/config.mk $(ROOT)/flow/slice_hs/config.mk $(ROOT)/flow/slice/route.mk" \
 		$(LAYOUT_SCRIPT) $(ROOT)/scripts/check_targets.tcl)
+
+# release 1.4: bench, coverage and mutants on its copy of the sources, the
+# store's unit bench and mutants, its other benches, the Liberty check and
+# its cases, and its slice through global placement with the early sign-off
+# of its placed DEF
+# The source copy and the macro's Liberty copy are made ahead of the steps,
+# since several of them read each and must not make it side by side.
+ci-sp-bench: sp-source
+	$(call ci_step,sp-bench,$(SIGNOFF) run signoff/engine_sp.toml --only lock$(ci_comma)design$(ci_comma)bench$(ci_comma)coverage \
+		-j $(CI_SIGNOFF_CORES) --out $(CI_SIGNOFF)/sp-bench)
+
+ci-sp-mutants: sp-source
+	$(call ci_step,sp-mutants,$(SIGNOFF) run signoff/engine_sp.toml --only mutants \
+		-j $(CI_MUTANT_CORES) --out $(CI_SIGNOFF)/sp-mutants)
+
+ci-sp-store: sp-source
+	$(call ci_step,sp-store,$(MAKE) --no-print-directory -j 1 sp-store-bench sp-store-bench-verilator sp-store-mutants \
+		sp-liberty-check-cases)
+
+ci-sp-benches: sp-source
+	$(call ci_step,sp-benches,$(MAKE) --no-print-directory -j 1 sp-slice-bench sp-engine-bench sp-top-benches)
+
+ci-sp-flow: sp-source sp-liberty power-test
+	$(call ci_step,sp-flow,$(MAKE) --no-print-directory -j 1 sp-ci-place \
+		&& $(MAKE) --no-print-directory -j 1 $(BUILD)/slice_sp/place.def)
+
+ci-sp-early: ci-sp-flow
+	$(call ci_step,sp-early,$(SIGNOFF) run signoff/slice_sp.toml --early $(BUILD)/slice_sp/place.def \
+		-j $(CI_SIGNOFF_CORES) --out $(CI_SIGNOFF)/sp-early)
+
+ci-sp-liberty-check: sp-liberty
+	$(call ci_step,sp-liberty-check,$(MAKE) --no-print-directory -j 1 sp-liberty-check)

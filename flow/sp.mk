@@ -65,7 +65,7 @@ sp-liberty-check: $(SP_MACRO_LIBERTY)
 		test -n "$$found" || { echo "FAIL the flow of $$level reads no Liberty of $(SP_MACRO)"; exit 1; }; \
 		flow_libs="$$flow_libs $$found"; \
 	done; \
-	cd $(ROOT) && $(PYTHON_EXE) $(SP_LIBERTY_SCRIPT) check $(SP_MACRO_LIBERTY) \
+	cd $(ROOT) && $(PYTHON_EXE) $(SP_LIBERTY_SCRIPT) check --macro $(SP_MACRO) $(SP_MACRO_LIBERTY) \
 		$$(for path in $$flow_libs; do echo --flow $$path; done) $(addprefix --config ,$(SP_CONFIGURATIONS))
 
 # the kit's own view, read in place, still has its internal power

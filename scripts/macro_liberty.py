@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # usage: macro_liberty.py copy SOURCE TARGET
-#        macro_liberty.py check [--config TOML]... [--flow LIBERTY]... [LIBERTY]...
+#        macro_liberty.py check [--macro NAME] [--config TOML]... [--flow LIBERTY]... [LIBERTY]...
 
 import argparse
 import re
@@ -176,7 +176,7 @@ def copy(source, target):
               f'leakage {cell.attributes.get("cell_leakage_power")} kept')
 
 
-def configured_libraries(config):
+def configured_libraries(config, name):
     try:
         with open(config, 'rb') as channel:
             settings = tomllib.load(channel)
@@ -186,22 +186,24 @@ def configured_libraries(config):
         raise LibertyError(f'cannot parse {config}: {error}') from None
     paths = []
     for macro in settings.get('macro', []):
+        if name and macro.get('name') != name:
+            continue
         views = macro.get('lib')
         if isinstance(views, str):
             paths.append(views)
         elif isinstance(views, dict):
             paths += list(views.values())
     if not paths:
-        raise LibertyError(f'{config} names no macro Liberty')
+        raise LibertyError(f'{config} names no Liberty of {name}' if name else f'{config} names no macro Liberty')
     return paths
 
 
-def check(libraries, flow_libraries, configs):
+def check(libraries, flow_libraries, configs, name):
     failures = 0
     targets = [(path, 'given') for path in libraries] + [(path, 'flow') for path in flow_libraries]
     for config in configs:
         try:
-            targets += [(path, config) for path in configured_libraries(config)]
+            targets += [(path, config) for path in configured_libraries(config, name)]
         except LibertyError as error:
             print(f'FAIL {error}')
             failures += 1
@@ -236,6 +238,7 @@ def main():
     copy_command.add_argument('source')
     copy_command.add_argument('target')
     check_command = commands.add_parser('check')
+    check_command.add_argument('--macro')
     check_command.add_argument('--config', action='append', default=[])
     check_command.add_argument('--flow', action='append', default=[])
     check_command.add_argument('libraries', nargs='*')
@@ -244,7 +247,7 @@ def main():
         if arguments.command == 'copy':
             copy(arguments.source, arguments.target)
             return 0
-        return check(arguments.libraries, arguments.flow, arguments.config)
+        return check(arguments.libraries, arguments.flow, arguments.config, arguments.macro)
     except LibertyError as error:
         print(f'FAIL {error}')
         return 1

@@ -100,3 +100,16 @@ slice_lp,setup_slack_ns,0.045995
 slice_lp,synth_cells,9958
 slice_lp,timed_endpoints,15005
 slice_lp,wire_length_um,78323.4
+slice_sp,bench_tile_cycles,69691
+slice_sp,cell_area_um2,1945.89
+slice_sp,core_area_um2,9600.67
+slice_sp,die_area_um2,10028.6
+slice_sp,excepted_endpoints,0
+slice_sp,exceptions,1
+slice_sp,hold_slack_ns,0.007452
+slice_sp,period_ns,0.909
+slice_sp,power_mw,21.8991
+slice_sp,setup_slack_ns,0.042214
+slice_sp,synth_cells,11179
+slice_sp,timed_endpoints,15112
+slice_sp,wire_length_um,90400.1

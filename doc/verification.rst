@@ -372,6 +372,36 @@ its runs never reach the holding register. Its mutants check on
 ``engine_sp`` passes with one survivor, ``held_bank`` inverted in the
 retire, which the store's unit bench kills.
 
+Continuous integration gains seven steps for the derivative. The copy of
+the sources and the macro's Liberty copy are made once, ahead of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - step
+     - what it runs
+   * - ``ci-sp-bench``
+     - the lock, design, bench and coverage checks of ``engine_sp``'s
+       sign-off
+   * - ``ci-sp-mutants``
+     - the mutants check of ``engine_sp``'s sign-off
+   * - ``ci-sp-store``
+     - the store's unit bench in the project's simulator and in
+       Verilator, its mutants, and the Liberty check's failing cases
+   * - ``ci-sp-benches``
+     - the released slice bench with and without the store checker, the
+       engine bench's runs and the unit benches on the derivative's sources
+   * - ``ci-sp-flow``
+     - the slice's flow through global placement, with the floorplan's
+       utilization check, then the rest of placement to
+       ``build/slice_sp/place.def``
+   * - ``ci-sp-early``
+     - the early sign-off of ``slice_sp`` on its placed DEF
+   * - ``ci-sp-liberty-check``
+     - the check that the slice flow's libraries and both configurations
+       read the store macro's Liberty without internal power
+
 Own checks
 ----------
 

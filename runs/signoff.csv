@@ -60,6 +60,21 @@ engine_lp,setup_slack_ns,0.042048
 engine_lp,synth_cells,20369
 engine_lp,timed_endpoints,44169
 engine_lp,wire_length_um,445770
+engine_sp,bench_tile_cycles,69691
+engine_sp,cell_area_um2,5365.4
+engine_sp,core_area_um2,108336
+engine_sp,die_area_um2,108336
+engine_sp,excepted_endpoints,25942
+engine_sp,exceptions,21
+engine_sp,hold_slack_ns,-0.002523
+engine_sp,max_delays_ns,10.909
+engine_sp,multicycles,21
+engine_sp,period_ns,0.909
+engine_sp,power_mw,184.301
+engine_sp,setup_slack_ns,0.038489
+engine_sp,synth_cells,20216
+engine_sp,timed_endpoints,44169
+engine_sp,wire_length_um,463404
 slice,bench_tile_cycles,69691
 slice,cell_area_um2,1904.43
 slice,core_area_um2,6866.28

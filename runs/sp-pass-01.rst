@@ -26,8 +26,17 @@ Sign-off
            fail lgu_slice: build/signoff/slice_sp/report.json says FAIL
    SIGNOFF FAIL engine_sp (not signed off): 27 passed; failed: slack, levels, goals, record; not applicable: frozen, antenna, faults
 
-The slice passes every check but the record, which has no row yet
-because the derivative's figures have not been recorded. The engine fails
+The slice passes every check but the record, which had no row yet
+because the derivative's figures had not been recorded. Run again with
+``--record`` on the same layouts, the slice gave SIGNOFF PASS (28 passed)
+and the engine failed only slack and goals, on the same nine endpoints:
+
+.. code-block:: text
+
+   SIGNOFF PASS slice_sp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL engine_sp (not signed off): 28 passed; failed: slack, goals; not applicable: frozen, antenna, faults, record
+
+Both levels' figures of this pass are now in ``runs/signoff.csv``. The engine fails
 hold at FF by 2.5 ps on nine endpoints, all of them weight-port bits into
 entry 0 of the weight buffer, the path that release 1.3 left with +2.4 ps.
 Its ``levels`` item fails because the slice's run does. Bench, coverage,
@@ -197,8 +206,10 @@ Open
 
 * Engine hold at FF: -2.5 ps in sign-off and -4.2 ps flat, on the weight
   port into the weight buffer.
-* No sign-off figures are recorded in ``runs/signoff.csv`` for the
-  derivative, so the ``record`` item fails at both levels.
+* The figures in ``runs/signoff.csv`` are the first pass's and must be
+  recorded again after the engine's closure. The flow's post-route ECO
+  saw the weight-port ends at +2.6 ps, under its 5 ps hold margin, and
+  inserted nothing on them. Why was not analysed.
 * The locked benches make no collision under Verilator, and no cycle with
   two writes with any simulator; the store's unit bench and the released
   slice bench cover both.

@@ -208,8 +208,9 @@ Open
   port into the weight buffer.
 * The figures in ``runs/signoff.csv`` are the first pass's and must be
   recorded again after the engine's closure. The flow's post-route ECO
-  saw the weight-port ends at +2.6 ps, under its 5 ps hold margin, and
-  inserted nothing on them. Why was not analysed.
+  read the worst hold at FF as +2.6 ps, under its 5 ps margin, before and
+  after its hold repair, on its own extraction. Why the repair left it was
+  not analysed.
 * The locked benches make no collision under Verilator, and no cycle with
   two writes with any simulator; the store's unit bench and the released
   slice bench cover both.

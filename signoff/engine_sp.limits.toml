@@ -79,3 +79,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_tile_cycles"
 max = 70136
+
+# engine outline fixed at the derivative's RTL freeze: 2:1, 465.480 x 232.740 um, from the frozen slice
+[[goal]]
+figure = "die_area_um2"
+min = 108335.0
+max = 108337.0

@@ -31,3 +31,10 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# slice outline fixed at the derivative's RTL freeze: die 100.116 x 100.170 um,
+# core 97.956 x 98.010 um at 52% utilization of cells and two macros
+[[goal]]
+figure = "die_area_um2"
+min = 10028.0
+max = 10029.5

@@ -22,9 +22,10 @@ engine_sp_PLACE_FILES := $(engine_PLACE_FILES) $(ROOT)/flow/engine_sp/config.mk 
 engine_sp_CTS_FILES := $(engine_CTS_FILES) $(addprefix $(ROOT)/flow/engine_sp/,config.mk clock_tree_start.tcl) \
 	$(addprefix $(ROOT)/flow/engine_lp/,clock_tree_repair.tcl size_drivers.tcl) \
 	$(ROOT)/flow/common/scan_reorder.tcl
-engine_sp_ROUTE_FILES := $(engine_ROUTE_FILES) $(ROOT)/flow/engine_sp/config.mk $(ROOT)/flow/engine_hs/global_route.tcl \
+engine_sp_ROUTE_FILES := $(engine_ROUTE_FILES) $(addprefix $(ROOT)/flow/engine_sp/,config.mk global_route.tcl) \
 	$(ROOT)/tools/power_test.tcl $(ROOT)/tools/hold_missed_only.tcl
-engine_sp_ECO_FILES := $(engine_ECO_FILES) $(ROOT)/flow/engine_sp/config.mk $(ROOT)/flow/engine_hs/global_route.tcl
+engine_sp_ECO_FILES := $(engine_ECO_FILES) $(addprefix $(ROOT)/flow/engine_sp/,config.mk global_route.tcl) \
+	$(ROOT)/flow/common/extract_rcx.tcl
 engine_sp_BLOCK_LIBERTY = $(SP_ENGINE_SLICE_LIB_SLOW)
 engine_sp_BLOCK_NETLISTS = $(SP_SLICE_DIR)/final.v
 

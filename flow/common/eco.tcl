@@ -21,10 +21,25 @@ set block [ord::get_db_block]
 
 # The same extraction serves both corners, and each corner reads it on its
 # own, or the fast corner keeps the slow corner's wires.
+# With ECO_EXTRACTION = rcx the wires come from the open extractor on a DEF
+# of the database, as sign-off extracts them. The layout tool's own
+# extraction gave a top's wide clock trunk a third of that resistance and
+# twice its ground capacitance, so it read hold at the far branches
+# several ps better than sign-off did.
+set extract_script [file join [file dirname [file normalize [info script]]] extract_rcx.tcl]
 proc extract {spef} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
+    if {[info exists ::env(ECO_EXTRACTION)] && $::env(ECO_EXTRACTION) eq "rcx"} {
+        write_def $spef.def
+        set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+        exec env RCX_LEFS=$lefs RCX_DEF=$spef.def RCX_SPEF=$spef RCX_RULES=$::env(RCX_RULES) \
+            PLATFORM_DIR=$::env(PLATFORM_DIR) openroad -no_init -no_splash -threads 1 -exit \
+            $::extract_script > $spef.log 2>@1
+        file delete $spef.def
+    } else {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::env(RCX_RULES)
+        write_spef $spef
+    }
     read_spef -corner slow $spef
     read_spef -corner fast $spef
 }

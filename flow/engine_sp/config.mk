@@ -68,4 +68,8 @@ export DRIVER_SIZING_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export DRIVER_SIZING_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 
 # routing, with the nets of near-critical paths held in the post-route ECO
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/engine_hs/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_SP_FLOW)/global_route.tcl
+
+# The post-route ECO judges its repair on the open extractor's wires, as
+# sign-off reads them.
+export ECO_EXTRACTION = rcx

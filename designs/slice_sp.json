@@ -40,7 +40,8 @@
       "build/sp/source/tb/kit/ICGx1_ASAP7_75t_R.sv",
       "build/sp/source/tb/kit/AO22x1_ASAP7_75t_R.sv",
       "build/sp/source/model/lgu_model.sv",
-      "build/sp/source/tb/lgu_tb.sv"
+      "build/sp/source/tb/lgu_tb.sv",
+      "tests/sp_gaps/lgu_group_gaps.sv"
     ],
     "inc": [],
     "data": [],
@@ -57,7 +58,8 @@
       "+test=byte_writes +seed=8",
       "+test=byte_start +seed=9",
       "+test=byte_reset +seed=10",
-      "+test=byte_idle +seed=11"
+      "+test=byte_idle +seed=11",
+      "+test=stalls +seed=12 +group_gaps"
     ]
   },
   "spec": "doc/interface.rst",

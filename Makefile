@@ -238,3 +238,4 @@ include $(ROOT)/flow/sp.mk
 include $(ROOT)/flow/sp_engine.mk
 include $(ROOT)/flow/sp_bench.mk
 include $(ROOT)/flow/sp_release.mk
+include $(ROOT)/flow/sp_pictures.mk

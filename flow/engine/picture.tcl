@@ -9,6 +9,13 @@ foreach lef $::env(EXTRA_LEFS) {
 }
 read_def $::env(DEF)
 
+# PICTURE_STYLE=overview draws the whole die with its blocks, channels,
+# pins and the clock's main nets highlighted, and needs openroad -gui.
+if {[info exists ::env(PICTURE_STYLE)]} {
+  source [file join [file dirname [info script]] overview.tcl]
+  return
+}
+
 # cells, slices and pins without the grid
 save_image -width 1200 \
   -display_option [list Nets/Power false] \

@@ -61,3 +61,4 @@ slice_sp-02,slice (release 1.4),patched copy of e4cbcda,detailed route (trial: e
 slice_sp-03,slice (release 1.4),patched copy of e4cbcda,detailed route (trial: the store cells but the read registers held in the channel),18.4,0,,311 tracks (248 gcell edges),0,,slice_sp-01.rst
 engine_sp-01,engine (release 1.4),patched copy of cad6c53,GDS and views (flow only; flat timing passes; sign-off early and design checks only),39.1,0,2.6,0,0,5365.4,engine_sp-01.rst
 sp-pass-01,both (release 1.4),patched copy of 3bc2798,sign-off of both levels (slice: every check but record; engine: hold -2.5 ps at FF) and the own figures (flat hold -4.2 ps),38.5,0,-2.5,0,0,5365.4,sp-pass-01.rst
+engine_sp-02,engine (release 1.4),patched copy of 3bc2798,sign-off (SIGNOFF PASS with --record) after the ECO on the open extractor's wires,38.6,0,5.4,0,0,5373.3,engine_sp-02.rst

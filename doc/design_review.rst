@@ -558,3 +558,89 @@ first full pass.
      - The committed pin tables (``doc/pins/engine_sp``, release 1.0's
        order and layers, moved with the spine); engine_sp setup at SS in
        func with the port paths in the worst-path list (engine_sp-01).
+
+Release 1.4 closure review
+--------------------------
+
+The first pass of the derivative was reviewed against the requirements, the
+plan and its run records before closure. The findings below were each
+fixed at their cause or are listed with it. R13-2 stays with release 1.3,
+which is released and is not changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R13-2
+     - Release 1.3 leaves the weight port's ends into the weight buffer at
+       +2.4 ps of hold at FF at sign-off and +2.7 ps flat, below the
+       flow's 5 ps margin.
+     - low
+     - Not changed, since release 1.3 is released. The cause is R14-1's:
+       its ECO read the worst of these paths +5.0 ps with one corner
+       loaded against sign-off's +2.4 ps, and could not buffer them
+       (RSZ-0064).
+     - ``runs/engine_sp-02.rst``; release 1.3's sign-off still passes.
+   * - R14-1
+     - The engine misses hold at FF by 2.5 ps at sign-off and 4.2 ps flat
+       on nine ``wgt_data`` ends into entry 0 of the weight buffer, while
+       the flow's ECO reads +2.6 ps and changes nothing there.
+     - high
+     - The layout tool's extraction gave the wide clock trunk a third of
+       the open extractor's resistance and twice its ground capacitance,
+       so the weight buffer's far branch came 8 ps early against the
+       mean-arrival reference of the port budget. The ECO held the net
+       into entry 0's data pin, which also feeds another entry's hold
+       buffer. engine_sp's ECO now extracts with the open extractor and
+       the kit's via resistances, as sign-off does, and leaves every net
+       into a register data pin free. Budgets, uncertainty, derates and
+       exceptions are unchanged.
+     - engine_sp sign-off, hold at FF +5.4 ps in both modes; flat +3.1 ps
+       (``make sp-flat-timing``); the ECO's parasitics read these paths
+       equal to sign-off's (``runs/engine_sp-02.rst``).
+   * - R14-2
+     - Sign-off's mutant run of the derivative keeps a survivor,
+       ``held_bank`` inverted in the retire, since under Verilator its
+       bench makes no collision and no cycle with two writes.
+     - high
+     - A twelfth bench run, ``+group_gaps``, leaves gaps between groups of
+       steps and makes 490 collisions a slice. No run of the engine can
+       make a cycle with two writes. That case is listed in
+       ``signoff/pending`` and covered by the store's unit bench and the
+       slice bench outside sign-off.
+     - Sign-off's mutants check of ``engine_sp``: mutant 29 caught, none
+       surviving; the new run fails on a copy with the bank inverted.
+   * - R14-3
+     - Flat skew is 70.2 ps at SS, against 34.3 ps in release 1.3, and
+       about 61 ps of it lies inside the slice, whose macros are clocked
+       before its latest flops.
+     - low
+     - Planned, not a default of the tree builder. Release 1.2's plan
+       clocks each macro a buffer stage ahead of the registers around it
+       (``STORE_CLOCK_LEVELS = 3``) to keep hold buffers off its inputs,
+       which need about 50 ps. In the slice the macros lead the median
+       flop by 44 ps at SS and 21 ps at FF, and the latest flop
+       (``held_data``) by 59 and 35 ps. The lead gives the write side's
+       worst hold at FF, +20.7 ps at ``addr_in``, and costs write-side
+       setup at SS, which keeps +187.3 ps. Without it the write pins
+       would sit near 0 ps of hold and need buffers. Kept.
+     - Flat skew 70.1 ps after closure, within the 100 ps limit
+       (``make sp-clock-tree``).
+   * - R14-4
+     - Only the channel's picture of the derivative was committed.
+     - low
+     - Pictures of the whole routed slice and engine.
+     - ``doc/images/slice_sp.png``, ``doc/images/engine_sp.png``, made by
+       ``make`` from the final DEFs.
+   * - R14-5
+     - 43 read registers and 35 bank selects stand below the banks, not in
+       the channel.
+     - low
+     - Accepted as recorded in the first pass.
+     - ``make sp-pin-access`` on the final layout: 521 of 521 signal pins
+       of each bank reached by routing, no pin-access message.

@@ -819,6 +819,26 @@ at the northeast corner, and its trunk takes two hops of about 112 um to
 the middle of the spine, where an H-tree in a strip of its own feeds the
 eight slice clock pins.
 
+Closure
+~~~~~~~
+
+Closure changed no RTL, outline or constraint, and the slice's layout is
+the one of the freeze. Only the engine's post-route ECO changed. The
+weight port's input delay counts from the registers' mean clock arrival,
+and the weight buffer is clocked from the far end of the west branch
+through its own clock gates, about 35 ps after that mean at FF. Its hold
+is therefore decided by the clock trunk's wires, on the wide M6 and M7
+routes that the layout tool's extraction rated at a third of sign-off's
+resistance. The engine's ECO extracts its database with the open extractor
+and the kit's via resistances, as sign-off does, and repairs hold to the
+flow's 5 ps margin on those wires. It keeps the near-critical nets of
+release 1.3 untouched but leaves every net into a register data pin free
+for hold buffers. The ECO added 114 hold buffers (runs/engine_sp-02.rst).
+
+The slice's macros stay clocked a buffer stage ahead of the registers
+around them, as release 1.2 planned. They lead the median flop by 44 ps
+at SS and 21 ps at FF, which is most of the engine's flat skew of 70 ps.
+
 Clocks, resets and modes
 ------------------------
 

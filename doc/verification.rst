@@ -366,11 +366,65 @@ sp-engine-collisions``). In the engine bench the real controller makes no
 collision in ``workload``, and 32 in ``stalls`` (four a slice, 16 of them
 as a held write retires) under the project's simulator, but none under
 Verilator, whose ``stalls`` run takes 26,217 cycles against 34,801. The
-difference comes from an ordering race in the locked bench. No engine run
-makes a cycle with two writes. Sign-off runs the bench in Verilator, so
-its runs never reach the holding register. Its mutants check on
-``engine_sp`` passes with one survivor, ``held_bank`` inverted in the
-retire, which the store's unit bench kills.
+difference comes from an ordering race in the locked bench.
+
+Sign-off runs the bench in Verilator, so the eleven locked runs never reach
+the holding register there. A twelfth run, ``+test=stalls +seed=12
++group_gaps``, is added to both derivative designs. Its module
+(``tests/sp_gaps/lgu_group_gaps.sv``) is bound into the locked bench and
+acts only with ``+group_gaps``. During each base pass it holds back the
+last weight beat that a group of eight steps needs, so that the next group
+starts 0, 1, 2 or 3 cycles after the last one ends (20, 50, 20 and 10% of
+the groups, drawn from the seed). The interface specification's issue rules
+give the step times, and the plan's store timing (read two cycles after
+issue, write five after, a held write one later) gives the collisions that
+each gap makes. A one-cycle gap holds the write of the group's last step
+behind the next group's first read of that bank. The run's results stay
+checked against the model by the locked ``stalls`` test, and the module
+fails the run when it sees no collision, or a held write that meets
+another access to its bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``+group_gaps``, each slice
+     - steps
+     - one-cycle gaps
+     - collisions
+     - of them as a held write retires
+     - two-write cycles
+   * - first pass
+     - 3,072
+     - 203
+     - 350
+     - 175
+     - 0
+   * - both passes
+     - 4,352
+     - 284
+     - 490
+     - 245
+     - 0
+
+The store checker bound into all eight slices saw the same counts at the
+macro pins, with no error. With the held bank inverted in a scratch copy of
+the store, the run fails with result errors while ``+test=stalls +seed=2``
+passes. Sign-off's draw for ``engine_sp`` then catches mutant 29
+(``held_bank`` inverted in the retire), which survived before: 30 caught,
+2 equivalent and none surviving (``--only bench,mutants``).
+
+No run of the engine can make a cycle in which both banks are written.
+Base steps issue in unbroken groups of eight with the tokens alternating
+banks, so where a write is held at a gap, the next group's read of the
+other bank holds that bank's write too, and the gather keeps last updates
+32 cycles away from base writes. Only a bench that drives one slice
+reaches the case. The store's unit bench and the released slice bench make
+it outside sign-off, and ``signoff/pending`` lists it. The module depends
+on names inside the locked bench and model (the weight valid percentage,
+the model's step counters and weight queue), and a change to them stops its
+build. Its counts are predictions from the model's issue times, since
+sign-off reads nothing inside the design, and it has not run on the final
+netlists outside sign-off's gate-level check.
 
 Continuous integration gains seven steps for the derivative. The copy of
 the sources and the macro's Liberty copy are made once, ahead of them.

@@ -46,7 +46,7 @@
     }
   ],
   "bench": {
-    "top": "lgu_tb",
+    "top": "lgu_sp_tb",
     "files": [
       "build/sp/source/macros/fakeram7_64x256.sv",
       "build/sp/source/tb/kit/ICGx1_ASAP7_75t_R.sv",

@@ -24,7 +24,7 @@
     "sync": true
   },
   "bench": {
-    "top": "lgu_tb",
+    "top": "lgu_sp_tb",
     "files": [
       "build/sp/source/rtl/lib/lgu_reset_bypass.sv",
       "build/sp/source/rtl/top/lgu_input_buffer.sv",
@@ -46,7 +46,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_slice0",
+    "instance": "lgu_tb.dut.u_slice0",
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=2",

@@ -371,8 +371,10 @@ difference comes from an ordering race in the locked bench.
 Sign-off runs the bench in Verilator, so the eleven locked runs never reach
 the holding register there. A twelfth run, ``+test=stalls +seed=12
 +group_gaps``, is added to both derivative designs. Its module
-(``tests/sp_gaps/lgu_group_gaps.sv``) is bound into the locked bench and
-acts only with ``+group_gaps``. During each base pass it holds back the
+(``tests/sp_gaps/lgu_group_gaps.sv``) stands beside the locked bench under
+the derivative's own bench top, ``lgu_sp_tb``, and acts only with
+``+group_gaps``. The bench may not bind into the design, so a top of its
+own carries it, and the other eleven runs are unchanged under it. During each base pass it holds back the
 last weight beat that a group of eight steps needs, so that the next group
 starts 0, 1, 2 or 3 cycles after the last one ends (20, 50, 20 and 10% of
 the groups, drawn from the seed). The interface specification's issue rules

@@ -224,4 +224,8 @@ module lgu_group_gaps;
 
 endmodule
 
-bind lgu_tb lgu_group_gaps group_gaps ();
+// the locked bench under a top of the derivative's own, beside the gap control
+module lgu_sp_tb;
+  lgu_tb lgu_tb ();
+  lgu_group_gaps group_gaps ();
+endmodule

@@ -156,7 +156,8 @@ $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/eco.odb
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/prefix_vias.py
 	$$($(1)_ORFS) do-gds
 	$$(if $$($(1)_GDS_PREFIX),$(PYTHON_EXE) $(ROOT)/flow/common/prefix_vias.py \
-		$$($(1)_RESULTS)/6_final.gds $$@ $$($(1)_GDS_PREFIX),cp $$($(1)_RESULTS)/6_final.gds $$@)
+		$$($(1)_RESULTS)/6_final.gds $$@ $$($(1)_GDS_PREFIX),$$(if $$($(1)_GDS_NO_STAMPS),$(PYTHON_EXE) \
+		$(ROOT)/eco/write_gds.py $$($(1)_RESULTS)/6_final.gds $$@,cp $$($(1)_RESULTS)/6_final.gds $$@))
 
 $(BUILD)/$(1)/$$($(1)_TOP)_%.lib: $(BUILD)/$(1)/final.odb $(ROOT)/flow/common/write_views.tcl
 	DATABASE=$$< SDC=$$($(1)_SDC) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$* \

@@ -51,8 +51,10 @@ SP_ENGINE_VIEWS := $(foreach corner,slow typical fast,$(BUILD)/engine_sp/lgu_eng
 $(SP_ENGINE_VIEWS): $(BUILD)/engine_sp/lgu_engine_%.lib: $(SP_SLICE_DIR)/lgu_slice_%.lib
 $(SP_ENGINE_VIEWS): private export VIEW_BLOCK_LIBERTY = $(SP_SLICE_DIR)/lgu_slice_$*.lib
 
-# the merge takes the slice's layout
-$(BUILD)/engine_sp/final.gds: $(SP_SLICE_DIR)/final.gds
+# the merge takes the slice's layout, and the merged file is written again
+# without time stamps, so that the release's checksum holds on a rebuild
+$(BUILD)/engine_sp/final.gds: $(SP_SLICE_DIR)/final.gds $(ROOT)/eco/write_gds.py
+engine_sp_GDS_NO_STAMPS := 1
 
 # the layout prices power on release 1.2's bench run of the ports
 $(KEYS)/engine_sp_place.key: $(LP_DIR)/power_test/engine_ports.vcd

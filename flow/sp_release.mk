@@ -237,3 +237,9 @@ check-views-sp-%: $(engine_sp_HANDOFF)/lgu_engine_%.lib $(SP_MACRO_LIBERTY) $(PL
 handoff-sp: handoff-slice_sp handoff-engine_sp check-views-sp
 
 handoff: handoff-sp
+
+# release 1.3's layouts join the checksums of the earlier releases
+RELEASE_1_3 := $(ROOT)/runs/release-1.3.rst
+RELEASE_CHECKSUMS += \
+	$(RELEASE_1_3) 'release 1.3 slice ``final.def``' $(BUILD)/slice_hs/final.def \
+	$(RELEASE_1_3) 'release 1.3 engine ``final.def``' $(BUILD)/engine_hs/final.def

@@ -61,20 +61,20 @@ engine_lp,synth_cells,20369
 engine_lp,timed_endpoints,44169
 engine_lp,wire_length_um,445770
 engine_sp,bench_tile_cycles,69691
-engine_sp,cell_area_um2,5365.4
+engine_sp,cell_area_um2,5373.27
 engine_sp,core_area_um2,108336
 engine_sp,die_area_um2,108336
 engine_sp,excepted_endpoints,25942
 engine_sp,exceptions,21
-engine_sp,hold_slack_ns,-0.002523
+engine_sp,hold_slack_ns,0.005431
 engine_sp,max_delays_ns,10.909
 engine_sp,multicycles,21
 engine_sp,period_ns,0.909
-engine_sp,power_mw,184.301
-engine_sp,setup_slack_ns,0.038489
+engine_sp,power_mw,184.328
+engine_sp,setup_slack_ns,0.038623
 engine_sp,synth_cells,20216
 engine_sp,timed_endpoints,44169
-engine_sp,wire_length_um,463404
+engine_sp,wire_length_um,463542
 slice,bench_tile_cycles,69691
 slice,cell_area_um2,1904.43
 slice,core_area_um2,6866.28
@@ -123,7 +123,7 @@ slice_sp,excepted_endpoints,0
 slice_sp,exceptions,1
 slice_sp,hold_slack_ns,0.007452
 slice_sp,period_ns,0.909
-slice_sp,power_mw,21.8991
+slice_sp,power_mw,21.8982
 slice_sp,setup_slack_ns,0.042214
 slice_sp,synth_cells,11179
 slice_sp,timed_endpoints,15112

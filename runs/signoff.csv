@@ -70,7 +70,7 @@ engine_sp,hold_slack_ns,0.005431
 engine_sp,max_delays_ns,10.909
 engine_sp,multicycles,21
 engine_sp,period_ns,0.909
-engine_sp,power_mw,184.328
+engine_sp,power_mw,184.321
 engine_sp,setup_slack_ns,0.038623
 engine_sp,synth_cells,20216
 engine_sp,timed_endpoints,44169

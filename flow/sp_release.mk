@@ -133,7 +133,11 @@ SP_HANDOFF_VIEWS = $(foreach run,$(SP_RUNS),$(addprefix $($(run)_HANDOFF)/$($(ru
 sp_macro_count = $(PYTHON_EXE) $(ROOT)/scripts/macro_count.py $(BUILD)/$(1)/final.def $(BUILD)/$(2)/final.def \
 	$(BUILD)/$(2)/final.gds $(call sp_macro_views,$(1),$(2))
 
-sp-macro-count: $(SP_HANDOFF_VIEWS)
+# The level views are named as well as the hand-off's, since no build
+# step before the figures makes the engine's.
+SP_LEVEL_VIEWS := $(BUILD)/slice_sp/lgu_slice.lef $(BUILD)/engine_sp/lgu_engine.lef \
+	$(foreach corner,slow typical fast,$(BUILD)/slice_sp/lgu_slice_$(corner).lib $(BUILD)/engine_sp/lgu_engine_$(corner).lib)
+sp-macro-count: $(SP_HANDOFF_VIEWS) $(SP_LEVEL_VIEWS)
 	@mkdir -p $(SP_FIGURES)
 	@$(call sp_macro_count,slice_sp,engine_sp) $(SP_HANDOFF_VIEWS) > $(SP_FIGURES)/macro_count.log 2>&1; \
 	status=$$?; cat $(SP_FIGURES)/macro_count.log; exit $$status

@@ -295,46 +295,64 @@ domains and lengths are release 1.2's.
 Release 1.4 derivative
 ----------------------
 
-The derivative builds the partial-sum store of each slice on two
-single-port ``fakeram7_64x256`` instead of eight register files, so the
-chip places and tests 16 macros an engine instead of 64. It is not
-released: its first full pass is signed off at neither level, because the
-engine misses hold at FF by 2.5 ps on the weight port
-(``runs/sp-pass-01.rst``). ``make handoff`` writes its files, from that
-pass, to ``build/handoff/slice_sp`` and ``build/handoff/engine_sp``, and
-their manifests name the failing sign-off runs.
-
+Release 1.4 is a derivative that builds the partial-sum store of each
+slice on two single-port ``fakeram7_64x256`` instead of eight register
+files, so the chip places and tests 16 macros an engine instead of 64.
 Function, ports, pin order, clocks, modes and port budgets are release
-1.1's at 1.1 GHz. The outline is larger: the slice is 100.116 x
-100.170 um and the engine 465.480 x 232.740 um, both fixed at the
-derivative's RTL freeze. The pins keep release 1.0's order, layers and
-pitch about the spine's middle, which is 15.1 um further north, and the
-edge pin tables are in ``doc/pins/engine_sp``. The power figures rest on
-the derivative's stated power of 7.2 mW a macro and are estimates.
+1.1's at 1.1 GHz, and the model is unchanged.
 
-.. list-table:: Mean clock arrival at the port registers, derivative's first pass
+The outline is larger, because two 64 x 256 macros take more area than
+eight 64 x 64 register files: the slice is 100.116 x 100.170 um and the
+engine 465.480 x 232.740 um (108,335.8 um2), still at 2:1, against
+release 1.2's 405 x 202.5 um. The pins keep release 1.0's order, layers
+and pitch, packed about the spine's middle, which lies 15.1 um further
+north. The edge pin tables are in ``doc/pins/engine_sp``.
+
+Inside a slice a write that meets a read of its bank waits one cycle in a
+holding register, so the store's write follows its read by three cycles,
+or four when held. No port sees it: the results, ``res_valid`` and the
+ready signals keep release 1.1's cycles, and the entry of a held write is
+not read again for 128 cycles.
+
+The kit's Liberty of the macro charges 1.345 pJ of internal energy a clock
+edge, which would count the macro's power twice beside the derivative's
+stated 7.2 mW a macro. Every flow step and sign-off therefore reads a copy
+without internal power and adds the stated figure on top. The
+power figures are therefore estimates that rest on that figure: 21.9 mW a
+slice and 184.3 mW an engine on the workload, of which 14.4 and 115.2 mW
+are the macros.
+
+``make handoff`` writes the derivative's files to ``build/handoff/slice_sp``
+and ``build/handoff/engine_sp``, with the same contents as release 1.2's
+folders, and checks the engine's views against flat timing at SS and FF.
+
+.. list-table:: Mean clock arrival at the port registers, release 1.4 beside release 1.2
    :header-rows: 1
 
    * - corner
-     - ``clk``
-     - change from 1.2
-     - ``hclk``
-     - change from 1.2
+     - ``clk``, 1.2
+     - ``clk``, 1.4
+     - ``hclk``, 1.2
+     - ``hclk``, 1.4
    * - SS
-     - 442.9 ps
-     - +21.0 ps
+     - 421.9 ps
+     - 443.0 ps
+     - 108.8 ps
      - 126.8 ps
-     - +18.0 ps
    * - TT
+     - 314.0 ps
      - 335.1 ps
-     - +21.1 ps
+     - 75.4 ps
      - 86.5 ps
-     - +11.1 ps
    * - FF
+     - 253.4 ps
      - 274.2 ps
-     - +20.8 ps
+     - 56.9 ps
      - 64.3 ps
-     - +7.4 ps
+
+The ``clk`` arrival is about 21 ps later at every corner, because the
+trunk is longer on the larger outline (``make sp-port-arrival``, in the
+clean run of ``runs/release-1.4.rst``).
 
 Not analysed or not signed off
 ------------------------------

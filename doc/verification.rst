@@ -413,7 +413,12 @@ macro pins, with no error. With the held bank inverted in a scratch copy of
 the store, the run fails with result errors while ``+test=stalls +seed=2``
 passes. Sign-off's draw for ``engine_sp`` then catches mutant 29
 (``held_bank`` inverted in the retire), which survived before: 30 caught,
-2 equivalent and none surviving (``--only bench,mutants``).
+2 equivalent and none surviving (``--only bench,mutants``). The full
+``--record`` run of release 1.4 repeated it (mutant 29 caught by
+``test=stalls,seed=12,group_gaps``): of 56 mutants in its two draws 50
+were caught, 2 proved equivalent and 4 set aside by sign-off's rule for
+changes seen only at a RAM's idle pins or in scan mode (7, 10, 19 and 95),
+and none survives (``runs/release-1.4.rst``).
 
 No run of the engine can make a cycle in which both banks are written.
 Base steps issue in unbroken groups of eight with the tokens alternating

@@ -60,7 +60,8 @@ $(engine_sp_HANDOFF)/MANIFEST.txt: $(engine_sp_HANDOFF)/scan_chains.txt \
 
 # the project's own figures of both levels, as release 1.2 measures them
 sp-figures: sp-flat-timing sp-clock-tree sp-vt-share sp-top-power sp-utilization sp-targets sp-macro-count \
-	sp-scan sp-four-state sp-power-classes sp-cell-classes sp-port-arrival check-views-sp sp-liberty-check
+	sp-scan sp-four-state sp-power-classes sp-cell-classes sp-port-arrival check-views-sp check-slice-views-sp \
+	sp-liberty-check
 
 # flat engine on sign-off's extraction of both levels, with no fallback to
 # the flow's
@@ -238,7 +239,39 @@ check-views-sp-%: FLAT_SDC_func = $(ROOT)/constraints/engine_sp_func.sdc
 check-views-sp-%: $(engine_sp_HANDOFF)/lgu_engine_%.lib $(SP_MACRO_LIBERTY) $(PLATFORM_DONE)
 	$(call flat_run,check_views,func,$*,check_views_$*)
 
-handoff-sp: handoff-slice_sp handoff-engine_sp check-views-sp
+# the slice's views against the slice alone at SS and FF, each port's
+# figure from its own level's constraints and sign-off's extraction
+.PHONY: check-slice-views-sp check-slice-views-sp-cases
+check-slice-views-sp: check-slice-views-sp-slow check-slice-views-sp-fast
+
+check-slice-views-sp-%: export CHECK_VIEW = $(slice_sp_HANDOFF)/lgu_slice_$*.lib
+check-slice-views-sp-%: export CHECK_LEVEL = slice
+check-slice-views-sp-%: export FLAT_MACRO_LIBERTY = $(SP_MACRO_LIBERTY)
+check-slice-views-sp-%: FIGURES_DIR = $(SP_FIGURES)
+check-slice-views-sp-%: FLAT_SLICE_NETLIST = $(BUILD)/slice_sp/final.v
+check-slice-views-sp-%: FLAT_SLICE_SPEF = $(call sp_spef,slice_sp,$*)
+check-slice-views-sp-%: FLAT_SDC_func = $(ROOT)/constraints/slice_sp_func.sdc
+check-slice-views-sp-%: $(slice_sp_HANDOFF)/lgu_slice_%.lib $(SP_MACRO_LIBERTY) $(PLATFORM_DONE)
+	$(call flat_run,check_views,func,$*,check_slice_views_$*)
+
+# a slice view with one wrong arc, which the check must refuse
+check-slice-views-sp-cases: export CHECK_LEVEL = slice
+check-slice-views-sp-cases: export FLAT_MACRO_LIBERTY = $(SP_MACRO_LIBERTY)
+check-slice-views-sp-cases: FLAT_SLICE_NETLIST = $(BUILD)/slice_sp/final.v
+check-slice-views-sp-cases: FLAT_SLICE_SPEF = $(call sp_spef,slice_sp,slow)
+check-slice-views-sp-cases: FLAT_SDC_func = $(ROOT)/constraints/slice_sp_func.sdc
+check-slice-views-sp-cases: $(slice_sp_HANDOFF)/lgu_slice_slow.lib $(SP_MACRO_LIBERTY) $(PLATFORM_DONE)
+	@mkdir -p $(SP_FIGURES)/cases
+	$(PYTHON_EXE) $(ROOT)/scripts/shift_view_arc.py $< $(SP_FIGURES)/cases/lgu_slice_slow.lib 'bc_data[3]' setup_rising 25
+	! CHECK_VIEW=$(SP_FIGURES)/cases/lgu_slice_slow.lib $(call flat_inputs,func,slow) \
+		$(FLAT_TIMER) $(ROOT)/scripts/check_views.tcl > $(SP_FIGURES)/cases/check_slice_views.log 2>&1
+	grep '^FAIL check_views: spine setup at slow differs by +2[0-9.]* ps at bc_data\[3\]' $(SP_FIGURES)/cases/check_slice_views.log
+	! CHECK_LEVEL=rack CHECK_VIEW=$< $(call flat_inputs,func,slow) \
+		$(FLAT_TIMER) $(ROOT)/scripts/check_views.tcl > $(SP_FIGURES)/cases/check_slice_views_level.log 2>&1
+	grep '^FAIL check_views: unknown CHECK_LEVEL rack' $(SP_FIGURES)/cases/check_slice_views_level.log
+	@echo "every bad input was refused"
+
+handoff-sp: handoff-slice_sp handoff-engine_sp check-views-sp check-slice-views-sp
 
 handoff: handoff-sp
 

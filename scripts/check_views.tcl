@@ -1,4 +1,15 @@
 set figure check_views
+# CHECK_LEVEL = slice checks a slice's view against the slice alone, read
+# by flat_slice_read.tcl; the default checks an engine's view against the
+# whole engine.
+set level engine
+if {[info exists ::env(CHECK_LEVEL)] && $::env(CHECK_LEVEL) ne ""} {
+    set level $::env(CHECK_LEVEL)
+}
+if {$level ni {engine slice}} {
+    puts "FAIL check_views: unknown CHECK_LEVEL $level"
+    exit 1
+}
 if {![info exists ::env(CHECK_VIEW)] || ![file isfile $::env(CHECK_VIEW)] || ![file readable $::env(CHECK_VIEW)]} {
     puts "FAIL check_views: cannot read the view given as CHECK_VIEW"
     exit 1
@@ -151,7 +162,7 @@ foreach command $skipped {
     rename $command ::skipped_$command
     proc $command {args} {}
 }
-source [file join [file dirname [info script]] flat_timing_read.tcl]
+source [file join [file dirname [info script]] [dict get {engine flat_timing_read.tcl slice flat_slice_read.tcl} $level]]
 foreach command $skipped {
     rename $command {}
     rename ::skipped_$command $command
@@ -166,6 +177,13 @@ set groups {
     activation {clk {act_valid act_data*} act_ready}
     result {clk res_ready {res_valid res_data*}}
     ahb {hclk {hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hwdata* hready} {hreadyout hresp hrdata*}}
+}
+# A slice's data ports all face the spine registers of the top. Its reset
+# and scan ports are left out, as the engine's are.
+if {$level eq "slice"} {
+    set groups {
+        spine {clk {bc_* wt_* ro_ready} {ro_valid ro_data* rk_data*}}
+    }
 }
 dict for {group ports} $groups {
     lassign $ports clock inputs outputs

@@ -324,7 +324,12 @@ are the macros.
 
 ``make handoff`` writes the derivative's files to ``build/handoff/slice_sp``
 and ``build/handoff/engine_sp``, with the same contents as release 1.2's
-folders, and checks the engine's views against flat timing at SS and FF.
+folders, and checks the engine's views against flat timing at SS and FF
+(1,025 port figures at each) and the slice's views against the slice's
+own flat timing on sign-off's extraction (``make check-slice-views-sp``:
+every bus and stream port facing the spine, 461 figures at each corner,
+largest difference -0.4 ps at SS and -0.4 ps at FF, tolerance 10 ps). The
+slice's reset and scan ports are not compared, as the engine's are not.
 
 .. list-table:: Mean clock arrival at the port registers, release 1.4 beside release 1.2
    :header-rows: 1

@@ -280,3 +280,14 @@ RELEASE_1_3 := $(ROOT)/runs/release-1.3.rst
 RELEASE_CHECKSUMS += \
 	$(RELEASE_1_3) 'release 1.3 slice ``final.def``' $(BUILD)/slice_hs/final.def \
 	$(RELEASE_1_3) 'release 1.3 engine ``final.def``' $(BUILD)/engine_hs/final.def
+
+# release 1.4's layouts, databases included, since three builds of the
+# release gave the same bytes
+RELEASE_1_4 := $(ROOT)/runs/release-1.4.rst
+RELEASE_CHECKSUMS += \
+	$(RELEASE_1_4) 'release 1.4 slice ``final.def``' $(BUILD)/slice_sp/final.def \
+	$(RELEASE_1_4) 'release 1.4 slice ``final.gds``' $(BUILD)/slice_sp/final.gds \
+	$(RELEASE_1_4) 'release 1.4 slice ``final.odb``' $(BUILD)/slice_sp/final.odb \
+	$(RELEASE_1_4) 'release 1.4 engine ``final.def``' $(BUILD)/engine_sp/final.def \
+	$(RELEASE_1_4) 'release 1.4 engine ``final.gds``' $(BUILD)/engine_sp/final.gds \
+	$(RELEASE_1_4) 'release 1.4 engine ``final.odb``' $(BUILD)/engine_sp/final.odb

@@ -62,3 +62,5 @@ slice_sp-03,slice (release 1.4),patched copy of e4cbcda,detailed route (trial: t
 engine_sp-01,engine (release 1.4),patched copy of cad6c53,GDS and views (flow only; flat timing passes; sign-off early and design checks only),39.1,0,2.6,0,0,5365.4,engine_sp-01.rst
 sp-pass-01,both (release 1.4),patched copy of 3bc2798,sign-off of both levels (slice: every check but record; engine: hold -2.5 ps at FF) and the own figures (flat hold -4.2 ps),38.5,0,-2.5,0,0,5365.4,sp-pass-01.rst
 engine_sp-02,engine (release 1.4),patched copy of 3bc2798,sign-off (SIGNOFF PASS with --record) after the ECO on the open extractor's wires,38.6,0,5.4,0,0,5373.3,engine_sp-02.rst
+release-1.4-clean-1,both (release 1.4) and releases 1.0 to 1.3,9ed30f2,clean make signoff: nine SIGNOFF PASS and nine older checksums equal; exit 2 on sp-macro-count (engine views not built first); make handoff exit 0,38.6,0,5.4,0,0,5373.3,release-1.4.rst
+release-1.4-record,both (release 1.4),9ed30f2 (the layout of 6c78c78),slice_sp and engine_sp --record and --release on the working build: SIGNOFF PASS each,38.6,0,5.4,0,0,5373.3,release-1.4.rst

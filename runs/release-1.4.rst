@@ -41,7 +41,7 @@ Every other own figure of the five releases passed in that run, and
 
 The second, of commit 6c78c78 (``make signoff SIGNOFF_JOBS=14``, started
 at 00:51:56 UTC), had not finished when this record was written, and its
-result is not recorded here. By then it had given:
+result is not recorded here. By 03:02 UTC it had given:
 
 .. code-block:: text
 
@@ -50,6 +50,9 @@ result is not recorded here. By then it had given:
    SIGNOFF PASS engine_eco: 32 passed; not applicable: antenna, faults
    SIGNOFF PASS slice_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS engine_lp: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS slice_hs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS engine_hs: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS slice_sp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 A clean run of the release commit that exits 0 therefore stays open.
 

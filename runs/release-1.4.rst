@@ -40,8 +40,15 @@ Every other own figure of the five releases passed in that run, and
 10 ps of flat timing at SS and FF.
 
 The second, of commit 6c78c78 (``make signoff SIGNOFF_JOBS=14``, started
-at 00:51:56 UTC), had not finished when this record was written, and its
-result is not recorded here. By 03:02 UTC it had given:
+at 00:51:56 UTC), had given SIGNOFF PASS for the first eight
+configurations, through slice_sp, when the working session that ran it
+ended and stopped it; it has no result.
+
+The third, of commit 74f290b, exited 0. That commit descends from the
+release commit 6c78c78 and changes no design, constraint or layout
+script: it adds the slice's view check, the records and release 1.4's
+six checksum rows, and the checksums below show the same layouts. It ran
+``make signoff SIGNOFF_JOBS=14`` from 03:16:05 to 05:17:10 UTC, 7,265 s:
 
 .. code-block:: text
 
@@ -53,15 +60,30 @@ result is not recorded here. By 03:02 UTC it had given:
    SIGNOFF PASS slice_hs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS engine_hs: 31 passed; not applicable: frozen, antenna, faults
    SIGNOFF PASS slice_sp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS engine_sp: 31 passed; not applicable: frozen, antenna, faults
+   PASS macro_count: 16 fakeram7_64x256 in the engine and no register file or withdrawn memory in 27 views
+   PASS check_views: 1025 port figures within 10.0 ps at slow
+   PASS check_views: 1025 port figures within 10.0 ps at fast
+   PASS check_views: 461 port figures within 10.0 ps at slow
+   PASS check_views: 461 port figures within 10.0 ps at fast
+   PASS release checksums: 15 files equal their records
 
-A clean run of the release commit that exits 0 therefore stays open.
+Every own figure of the five releases passed, with the same values as in
+the first run. The 15 files are release 1.0's two DEFs and slice GDS,
+release 1.1's DEF and GDS, the two DEFs of releases 1.2 and 1.3, and
+release 1.4's six DEF, GDS and ODB files below. ``make handoff`` in the
+same folder then exited 0 after 122 s: every engine view within 10 ps of
+flat timing at SS and FF (1,025 figures at each, largest -2.0 ps), and
+the derivative slice's views within 10 ps of its own flat timing (461
+figures at each, largest -0.4 ps).
 
 Record and release runs
 -----------------------
 
-The layouts of the working build and of both clean runs are the same
-bytes: all six ``final.def``, ``final.gds`` and ``final.odb`` files of
-both derivative levels have the checksums below in the three builds, and
+The layouts of the working build and of the first and third clean runs
+are the same bytes: all six ``final.def``, ``final.gds`` and ``final.odb``
+files of both derivative levels have the checksums below in the three
+builds, and
 the slice's DEF is the one that engine_sp-02 was signed off on. The record and
 release runs ran on the working build of the same commit:
 
@@ -85,7 +107,8 @@ Goals
 -----
 
 Every figure is sign-off's from the record runs above, or the project's
-own from ``make sp-figures`` in the clean run. Power rests on the
+own from ``make sp-figures`` in the first clean run (the third gave the
+same figures). Power rests on the
 derivative's stated 7.2 mW a macro and is an estimate.
 
 .. list-table::
@@ -185,7 +208,7 @@ derivative's stated 7.2 mW a macro and is an estimate.
      - 16 ``fakeram7_64x256``, no register file or withdrawn shape
      - 
      - 16, none in 27 views
-     - ``make sp-macro-count``, working build (the clean run's is above)
+     - ``make sp-macro-count``, third clean run
    * - scan shift through every chain
      - every chain
      - pass
@@ -210,7 +233,7 @@ derivative's stated 7.2 mW a macro and is an estimate.
      - within 10 ps
      - not checked
      - pass, 461 figures at each; largest -0.4 ps (``bc_first`` setup)
-     - ``make check-slice-views-sp``, working build
+     - ``make check-slice-views-sp``, third clean run
    * - bank pin access on the final layout
      - every bank pin reached
      - 
@@ -352,14 +375,12 @@ Checksums (sha256)
 The engine's GDS is written again without time stamps (``eco/write_gds.py``)
 from this release on, so it holds on a rebuild; its geometry is the flow's.
 ``make release-checksums`` compares these six files beside the earlier
-releases' nine; on the working build the six pass.
+releases' nine; the six pass on the working build, and all 15 in the
+third clean run.
 
 Open and unchecked
 ------------------
 
-* A clean ``make signoff`` of the release commit that exits 0 (above).
-  The slice's view check was added after both clean runs had started, so
-  it ran on the working build only.
 * No run of the engine makes a cycle that writes both banks of a slice,
   since its ports cannot make one; ``signoff/pending`` lists it
   (``sp-bench:two_write_cycles``). The store's unit bench and the released

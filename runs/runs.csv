@@ -47,7 +47,7 @@ release-1.2,both (release 1.2),patched copy of 75f16b8,clean make signoff of c20
 ci-05,both,a85e9c3,CI from a fresh clone (pass),,,,,,,ci-05.rst
 slice_lp-02,slice (release 1.2),patched copy of 75f16b8,GDS (sign-off: every check passed but the pending row then removed),46.0,0,7.3,0,0,1778.4,slice_lp-02.rst
 engine_lp-02,engine (release 1.2),patched copy of 75f16b8,GDS (sign-off: every check passed but the pending rows then removed),42.0,0,4.2,0,0,5491.1,engine_lp-02.rst
-ci-07,both,e3bd3c6,CI from fresh clones (first run: lp-mutants bench did not start, Text file busy; second run: pass),,,,,,,ci-07.rst
+ci-07,both,e3bd3c6,CI from fresh clones (first run: lp-mutants bench did not start (Text file busy); second run: pass),,,,,,,ci-07.rst
 hs-study-slice,slice (release 1.3 study),patched copy of 75f16b8,study (release 1.2's routed slice at 0.833 ns; 64 failing endpoints: lane accumulate and rank sums),-30.0,-760.3,7.3,,,,hs-study.rst
 hs-study-engine,engine (release 1.3 study),patched copy of 75f16b8,study (release 1.2's routed engine with slice views at 0.833 ns; 34 failing endpoints: distributor at the ports),-34.0,-365.0,4.2,,,,hs-study.rst
 hs-study-flat,both (release 1.3 study),patched copy of 75f16b8,study (release 1.2's flat engine at 0.833 ns; 569 failing endpoints: 541 inside the slices and 28 in the top),-31.3,-7515.2,2.6,,,,hs-study.rst
@@ -64,3 +64,4 @@ sp-pass-01,both (release 1.4),patched copy of 3bc2798,sign-off of both levels (s
 engine_sp-02,engine (release 1.4),patched copy of 3bc2798,sign-off (SIGNOFF PASS with --record) after the ECO on the open extractor's wires,38.6,0,5.4,0,0,5373.3,engine_sp-02.rst
 release-1.4-clean-1,both (release 1.4) and releases 1.0 to 1.3,9ed30f2,clean make signoff: nine SIGNOFF PASS and nine older checksums equal; exit 2 on sp-macro-count (engine views not built first); make handoff exit 0,38.6,0,5.4,0,0,5373.3,release-1.4.rst
 release-1.4-record,both (release 1.4),9ed30f2 (the layout of 6c78c78),slice_sp and engine_sp --record and --release on the working build: SIGNOFF PASS each,38.6,0,5.4,0,0,5373.3,release-1.4.rst
+release-1.4-clean-3,both (release 1.4) and releases 1.0 to 1.3,74f290b (the layouts of 6c78c78),clean make signoff in 7265 s: exit 0; nine SIGNOFF PASS; every own figure passes; 15 release checksums equal; make handoff exit 0 (engine and slice views within 10 ps),38.6,0,5.4,0,0,5373.3,release-1.4.rst

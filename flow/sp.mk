@@ -130,6 +130,30 @@ sp-ci-place: $(BUILD)/slice_sp/floorplan.odb $(LP_DIR)/power_test/slice_ports.vc
 	BLOCK_LIBERTY=$(SP_MACRO_LIBERTY) LOG_DIR=$(slice_sp_WORK)/logs/asap7/slice_sp/base \
 		$(LAYOUT_SCRIPT) $(ROOT)/flow/common/check_place.tcl
 
+# floorplan and scan targets of a placed slice
+# The settings files are listed in the order in which the flow reads them.
+SP_TARGETS_CONFIG := $(addprefix $(ROOT)/flow/,slice/config.mk slice/place.mk slice/cts.mk slice/route.mk \
+	slice_sp/config.mk)
+sp_targets = CHECK_LEVEL=slice_sp CHECK_DEF=$(1) CHECK_STITCHED=1 CHECK_CONFIG='$(2)' \
+	$(LAYOUT_SCRIPT) $(ROOT)/scripts/check_targets.tcl
+
+# bank 1 turned to face away from the channel, a buffer in bank 0's
+# keep-out and chains of one flop, then the same DEF with the flow's halo
+# set to zero
+SP_TARGETS_CASE := $(ROOT)/tests/cases/check_targets_sp_flipped_bank.def
+
+.PHONY: sp-targets-cases
+sp-targets-cases: $(PLATFORM_DONE)
+	@mkdir -p $(SP_DIR)/cases
+	! $(call sp_targets,$(SP_TARGETS_CASE),$(SP_TARGETS_CONFIG)) > $(SP_DIR)/cases/targets.log 2>&1
+	grep -q '^fail macro_orientation: .*, bank 1 MY at (65.772, 52.272) with pins east; target' $(SP_DIR)/cases/targets.log
+	grep -q '^fail keepout: 1 cells within 1.0 um of a macro' $(SP_DIR)/cases/targets.log
+	grep -q '^fail scan_chains: lengths 1 1 1 1 for 4 scan flops, target 4 of 658' $(SP_DIR)/cases/targets.log
+	! $(call sp_targets,$(SP_TARGETS_CASE),$(SP_TARGETS_CONFIG) $(ROOT)/tests/cases/check_targets_sp_no_halo.mk) \
+		> $(SP_DIR)/cases/targets_no_halo.log 2>&1
+	grep -q '^fail keepout_setting: macro halo 0 by 0 um, target 1.0 um' $(SP_DIR)/cases/targets_no_halo.log
+	@grep -h '^fail' $(SP_DIR)/cases/targets.log $(SP_DIR)/cases/targets_no_halo.log
+
 # views of the slice that the engine reads
 SP_SLICE_LEF := $(BUILD)/slice_sp/lgu_slice.lef
 SP_SLICE_LIB_SLOW := $(BUILD)/slice_sp/lgu_slice_slow.lib

@@ -8,6 +8,11 @@ if {[info exists ::env(CHECK_PLATFORM)]} {
     set platform $::env(CHECK_PLATFORM)
 }
 set config [list $root/flow/$level/config.mk $root/flow/$level/route.mk]
+if {$level eq "slice_sp"} {
+    set config [lmap file {slice/config.mk slice/place.mk slice/cts.mk slice/route.mk slice_sp/config.mk} {
+        file join $root flow $file
+    }]
+}
 if {[info exists ::env(CHECK_CONFIG)]} {
     set config $::env(CHECK_CONFIG)
 }
@@ -21,6 +26,26 @@ set targets {
         pin_edge south
         macro_pin_sides {east west east west}
         chains 4
+    }
+    slice_sp {
+        die {0 0 100.116 100.170}
+        core {1.080 1.080 99.036 99.090}
+        core_settings {SLICE_CORE_WIDTH 97.956 SLICE_CORE_HEIGHT 98.010 CORE_MARGIN 1.08}
+        utilization 52.0
+        utilization_window {51.0 53.0}
+        utilization_growth 10.0
+        top_layer M6
+        keepout 1.0
+        pin_edge south
+        pin_count 402
+        bank_master fakeram7_64x256
+        banks {
+            0 {orientation MY x 1.080 y 52.272 pins east}
+            1 {orientation R0 x 65.772 y 52.272 pins west}
+        }
+        channel 31.442
+        chains 4
+        chain_length 658
     }
     engine {
         aspect 2.0
@@ -71,12 +96,20 @@ proc setting {name} {
     return $value
 }
 
+proc setting_equals {name value} {
+    set found [setting $name]
+    expr {[string is double -strict $found] && abs($found - $value) < 1e-6}
+}
+
 # layout
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeregfile_64x64.lef
+if {[dict exists $target bank_master]} {
+    read_lef $platform/lef/[dict get $target bank_master].lef
+}
 if {$level eq "engine"} {
     set slice_lef $root/build/slice/lgu_slice.lef
     if {[info exists ::env(CHECK_SLICE_LEF)]} {
@@ -330,7 +363,27 @@ proc scan_in_net {chain} {
     return [$bterm getNet]
 }
 
-if {$level eq "slice"} {
+if {$level in {slice slice_sp}} {
+
+    # outline fixed at the RTL freeze
+    if {[dict exists $target die]} {
+        set wrong {}
+        dict for {name value} [dict get $target core_settings] {
+            if {![setting_equals $name $value]} {
+                lappend wrong "$name [setting $name]"
+            }
+        }
+        verdict [expr {![llength $wrong]}] outline_setting \
+            "[dict size [dict get $target core_settings]] core settings, [llength $wrong] off the target [join $wrong {, }]"
+        set outline_ok 1
+        foreach measured [concat [box_um $die] [box_um $core]] wanted [concat [dict get $target die] [dict get $target core]] {
+            if {abs($measured - $wanted) > 0.0005} {
+                set outline_ok 0
+            }
+        }
+        verdict $outline_ok outline [format "die (%.3f %.3f %.3f %.3f), core (%.3f %.3f %.3f %.3f), target (%s), (%s)" \
+            {*}[box_um $die] {*}[box_um $core] [dict get $target die] [dict get $target core]]
+    }
 
     # utilization, counted as cells, taps and macros over the core
     set cell_area 0.0
@@ -351,11 +404,24 @@ if {$level eq "slice"} {
     set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
     set planned [dict get $target utilization]
     set growth [dict get $target utilization_growth]
-    verdict [expr {abs(100.0 * [setting SLICE_UTILIZATION] - $planned) < 0.01}] utilization_setting \
-        "the floorplan is sized for [setting SLICE_UTILIZATION], target [expr {$planned / 100}]"
-    verdict [expr {$utilization >= $planned - 0.5 && $utilization <= $planned + $growth}] utilization \
-        [format "%.1f%% of a %.1f um2 core, target %.0f%% plus at most %.0f points of repair" \
-            $utilization $core_area $planned $growth]
+    if {[dict exists $target utilization_window]} {
+        # The core is fixed, and the floorplan stops the flow outside a
+        # window about the planned utilization.
+        lassign [dict get $target utilization_window] low high
+        verdict [expr {[setting_equals SLICE_UTILIZATION_MIN [expr {$low / 100}]] \
+            && [setting_equals SLICE_UTILIZATION_MAX [expr {$high / 100}]]}] utilization_setting \
+            "the floorplan accepts [setting SLICE_UTILIZATION_MIN] to [setting SLICE_UTILIZATION_MAX],\
+            target [expr {$low / 100}] to [expr {$high / 100}]"
+        verdict [expr {$utilization >= $low && $utilization <= $high + $growth}] utilization \
+            [format "%.1f%% of a %.1f um2 core, target %.0f%% (%.0f%% to %.0f%%) plus at most %.0f points of repair" \
+                $utilization $core_area $planned $low $high $growth]
+    } else {
+        verdict [expr {abs(100.0 * [setting SLICE_UTILIZATION] - $planned) < 0.01}] utilization_setting \
+            "the floorplan is sized for [setting SLICE_UTILIZATION], target [expr {$planned / 100}]"
+        verdict [expr {$utilization >= $planned - 0.5 && $utilization <= $planned + $growth}] utilization \
+            [format "%.1f%% of a %.1f um2 core, target %.0f%% plus at most %.0f points of repair" \
+                $utilization $core_area $planned $growth]
+    }
 
     # keep-outs
     set keepout [dict get $target keepout]
@@ -379,14 +445,17 @@ if {$level eq "slice"} {
     }
     verdict [expr {![llength $astray]}] pin_edge \
         "[dict size $pins] pins, [llength $astray] off the $pin_edge edge [lrange $astray 0 4]"
+    if {[dict exists $target pin_count]} {
+        verdict [expr {[dict size $pins] == [dict get $target pin_count]}] pin_count \
+            "[dict size $pins] signal pins, target [dict get $target pin_count]"
+    }
     lassign [lindex [dict get $pins clk] 0 1] clk_xlo - clk_xhi
     set offset [expr {abs(($clk_xlo + $clk_xhi) / 2 - ($die_xlo + $die_xhi) / 2)}]
     verdict [expr {$offset <= 0.05 * ($die_xhi - $die_xlo)}] clock_pin \
         [format "clk %.1f um from the middle of the edge" $offset]
 
-    # macro columns and the side that their pins face
-    set columns {}
-    foreach macro $macros {
+    # side that a macro's signal pins face
+    proc pin_side {macro} {
         lassign [box_um [$macro getBBox]] xlo ylo xhi yhi
         set pin_x {}
         foreach iterm [$macro getITerms] {
@@ -396,20 +465,83 @@ if {$level eq "slice"} {
             }
         }
         set mean [expr {[tcl::mathop::+ {*}$pin_x] / [llength $pin_x]}]
-        set side [expr {$mean > ($xlo + $xhi) / 2 ? "east" : "west"}]
-        dict lappend columns [format %.3f $xlo] [list $side $xlo $xhi]
+        expr {$mean > ($xlo + $xhi) / 2 ? "east" : "west"}
     }
-    set sides {}
-    foreach x [lsort -real [dict keys $columns]] {
-        set members [dict get $columns $x]
-        lappend sides [lsort -unique [lmap member $members { lindex $member 0 }]]
+
+    if {[dict exists $target banks]} {
+
+        # store banks, each at its place and turned so that its pins face the channel
+        set banks [dict get $target banks]
+        set placed {}
+        set found {}
+        set wrong 0
+        foreach macro $macros {
+            set name [$macro getName]
+            if {[[$macro getMaster] getName] ne [dict get $target bank_master]
+                || ![regexp {store_bank\\?\[(\d+)\\?\]} $name -> bank] || ![dict exists $banks $bank]} {
+                lappend found "$name, no store bank"
+                incr wrong
+                continue
+            }
+            lassign [box_um [$macro getBBox]] xlo ylo xhi yhi
+            dict set placed $bank [list $xlo $xhi]
+            set orientation [$macro getOrient]
+            set side [pin_side $macro]
+            lappend found [format "bank %s %s at (%.3f, %.3f) with pins %s" $bank $orientation $xlo $ylo $side]
+            if {$orientation ne [dict get $banks $bank orientation] || $side ne [dict get $banks $bank pins]
+                || abs($xlo - [dict get $banks $bank x]) > 0.0005 || abs($ylo - [dict get $banks $bank y]) > 0.0005} {
+                incr wrong
+            }
+        }
+        set expected {}
+        dict for {bank want} $banks {
+            lappend expected [format "bank %s %s at (%.3f, %.3f) with pins %s" \
+                $bank [dict get $want orientation] [dict get $want x] [dict get $want y] [dict get $want pins]]
+        }
+        verdict [expr {!$wrong && [dict size $placed] == [dict size $banks]}] macro_orientation \
+            "[join [lsort $found] {, }]; target [join $expected {, }]"
+
+        # channel between the banks' pin edges
+        set spans [lsort -real -index 0 [dict values $placed]]
+        set channel 0.0
+        if {[llength $spans] == 2} {
+            set channel [expr {[lindex $spans 1 0] - [lindex $spans 0 1]}]
+        }
+        set minimum [setting SLICE_CHANNEL_WIDTH]
+        verdict [expr {abs($channel - [dict get $target channel]) < 0.0005
+            && [string is double -strict $minimum] && $channel >= $minimum}] macro_channel \
+            [format "%.3f um between the banks, target %.3f um and at least %s um" \
+                $channel [dict get $target channel] $minimum]
+
+    } else {
+
+        # macro columns and the side that their pins face
+        set columns {}
+        foreach macro $macros {
+            lassign [box_um [$macro getBBox]] xlo ylo xhi yhi
+            dict lappend columns [format %.3f $xlo] [list [pin_side $macro] $xlo $xhi]
+        }
+        set sides {}
+        foreach x [lsort -real [dict keys $columns]] {
+            set members [dict get $columns $x]
+            lappend sides [lsort -unique [lmap member $members { lindex $member 0 }]]
+        }
+        verdict [expr {$sides eq [dict get $target macro_pin_sides] && [llength $macros] == 8 \
+            && [lsort -unique [lmap x [dict keys $columns] { llength [dict get $columns $x] }]] eq 2}] macro_orientation \
+            "[llength $macros] macros in columns whose pins face $sides"
     }
-    verdict [expr {$sides eq [dict get $target macro_pin_sides] && [llength $macros] == 8 \
-        && [lsort -unique [lmap x [dict keys $columns] { llength [dict get $columns $x] }]] eq 2}] macro_orientation \
-        "[llength $macros] macros in columns whose pins face $sides"
 
     # scan chains
     set chain_count [dict get $target chains]
+    set length_target ""
+    if {[dict exists $target chain_length]} {
+        set length [dict get $target chain_length]
+        verdict [expr {[setting_equals SCAN_CHAINS $chain_count] && [setting_equals SCAN_MIN_LENGTH $length]
+            && [setting_equals SCAN_MAX_LENGTH $length]}] scan_setting \
+            "[setting SCAN_CHAINS] chains of [setting SCAN_MIN_LENGTH] to [setting SCAN_MAX_LENGTH] flops,\
+            target $chain_count of $length"
+        set length_target ", target $chain_count of $length"
+    }
     set stitched [expr {[llength [scan_targets [scan_in_net 0]]] > 0}]
     if {!$stitched} {
         verdict [expr {!$stitched_required}] scan_chains "the chains are not stitched yet"
@@ -426,8 +558,9 @@ if {$level eq "slice"} {
             }
         }
         set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-        verdict [expr {![llength $broken] && $spread <= 1 && $on_chain == [llength $scan_flops]}] scan_chains \
-            "lengths $lengths for [llength $scan_flops] scan flops [lrange $broken 0 3]"
+        set lengths_met [expr {$length_target eq "" || [lsort -unique $lengths] eq $length}]
+        verdict [expr {![llength $broken] && $spread <= 1 && $on_chain == [llength $scan_flops] && $lengths_met}] \
+            scan_chains "lengths $lengths for [llength $scan_flops] scan flops$length_target [lrange $broken 0 3]"
     }
 
 } else {

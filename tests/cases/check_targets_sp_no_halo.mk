@@ -1,0 +1,2 @@
+export MACRO_ROWS_HALO_X = 0
+export MACRO_ROWS_HALO_Y = 0

@@ -240,3 +240,8 @@ include $(ROOT)/flow/sp_engine.mk
 include $(ROOT)/flow/sp_bench.mk
 include $(ROOT)/flow/sp_release.mk
 include $(ROOT)/flow/sp_pictures.mk
+include $(ROOT)/flow/st.mk
+include $(ROOT)/flow/st_release.mk
+include $(ROOT)/flow/st_bench.mk
+include $(ROOT)/flow/hst.mk
+include $(ROOT)/flow/hst_release.mk

@@ -1,4 +1,4 @@
-# sign-off of the six releases
+# sign-off of the seven releases
 # make signoff first builds the platform copy and the inputs that several
 # releases read, alone, since the copy step deletes its target before it
 # copies. The releases' layouts are then built side by side, two at a time,
@@ -6,8 +6,8 @@
 # 1.1 is an ECO on release 1.0's engine, so the two are built in turn. The
 # sign-off runs follow one at a time, as memory requires: the slice and
 # then the engine of each release, since an engine's run reads its slice's.
-# Last come the project's own figures of all six releases and the
-# checksums of releases 1.0 to 1.2, also after a failed sign-off run, so
+# Last come the project's own figures of all seven releases and the
+# checksums of the recorded layouts, also after a failed sign-off run, so
 # that one release's miss does not hide another's. It fails if any of them
 # fails.
 SIGNOFF_JOBS ?= 8
@@ -27,9 +27,9 @@ signoff:
 	$(SIGNOFF_MAKE) -j 1 signoff-inputs
 	$(SIGNOFF_MAKE) -j $(RELEASE_BUILD_JOBS) signoff-builds
 	@status=0; \
-	$(SIGNOFF_MAKE) -j 1 signoff-st || status=1; \
+	$(SIGNOFF_MAKE) -j 1 -k signoff-st signoff-hst || status=1; \
 	$(SIGNOFF_MAKE) -k figures eco-figures eco-change-timing lp-figures hs-figures sp-figures st-figures \
-		release-checksums \
+		hst-figures release-checksums \
 		FOUR_STATE_NETLISTS="$(BUILD)/engine/final.v $(BUILD)/slice/final.v" || status=1; \
 	exit $$status
 

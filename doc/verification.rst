@@ -433,7 +433,7 @@ build. Its counts are predictions from the model's issue times, since
 sign-off reads nothing inside the design, and it has not run on the final
 netlists outside sign-off's gate-level check.
 
-Continuous integration gains seven steps for the derivative. The copy of
+Continuous integration gains nine steps for the derivative. The copy of
 the sources and the macro's Liberty copy are made once, ahead of them.
 
 .. list-table::
@@ -459,9 +459,93 @@ the sources and the macro's Liberty copy are made once, ahead of them.
        ``build/slice_sp/place.def``
    * - ``ci-sp-early``
      - the early sign-off of ``slice_sp`` on its placed DEF
+   * - ``ci-sp-targets``
+     - the floorplan and scan targets of the placed DEF against the
+       derivative's own floorplan (outline, utilization window, keep-outs,
+       pin edge, the banks' places, orientations and pin sides, the
+       channel, four chains of 658 flops, routing layers), failing on an
+       unstitched chain, then the check's failing cases
+       (``make sp-targets-cases``)
+   * - ``ci-sp-engine-early``
+     - the early sign-off of ``engine_sp`` on its synthesized netlist,
+       whose synthesis reads a timing view of the placed slice where the
+       routed view is not built
    * - ``ci-sp-liberty-check``
      - the check that the slice flow's libraries and both configurations
        read the store macro's Liberty without internal power
+
+The engine's early sign-off has no Liberty of the slice in CI, so it
+judges neither the paths into and out of the slices nor whether the four
+multicycle paths of the engine's flow constraints match a path.
+
+Releases 1.5 and 1.6 status mend
+--------------------------------
+
+Releases 1.5 and 1.6 mend the register block's status on releases 1.4 and
+1.3. Their copies of the model follow the mended block (``st/model.patch``),
+and the testbench (``st/tb.patch``) gains two cases:
+
+* ``+test=fabric_reset_busy``: a run of K = 32 is started, ``hresetn`` is
+  held low for two hclk cycles while it runs, and a run of K = 2 is
+  started behind it. STATUS is read in every transfer until the second
+  run's last result is taken, and BUSY must stay 1 throughout.
+* ``+test=fabric_reset_abort``: the same start, with no read during the
+  second run, and ``rst_n`` low for four clk cycles 200 cycles into it.
+  ABORTED must read 1 once PENDING is 0, and a new run then completes.
+
+Sign-off allows twelve runs, so its bench runs both cases after the
+released ``fabric_reset`` case in one run, ``+test=fabric_resets +seed=5``.
+
+The unit bench ``tests/status/tb_status_crossing.sv`` drives the register
+block's core side by hand, with AHB-Lite transfers on the bus side:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - what must hold
+   * - core reset in a run with one tile done, flag with the toggles, 60 ps
+       after them (one hclk edge later) and 60 ps before them
+     - ABORTED 1, TILES_DONE 1, BUSY 0 from the read in which ABORTED
+       rises
+   * - a run taken before ``hresetn`` ends just before and just after the
+       acknowledge of a START accepted behind it
+     - BUSY 1 in every read until the second run ends
+   * - core reset while the START behind ``hresetn`` still waits
+     - STATUS 0x00000100 (ABORTED alone) once PENDING is 0
+
+``make st-benches`` runs the unit bench, every engine run of sign-off's
+list with both cases alone, and ``st-status-cases``. That target applies
+only the testbench patch to release 1.4's copy and passes only when the
+unit bench and both engine cases fail there with their expected messages:
+release 1.4 reads STATUS 0x00020000 when the toggles come first, reads
+BUSY 0 in the queued run, and leaves ABORTED at 0. The orders are made by
+fixed offsets around an hclk edge, with no model of metastability, and at
+engine level the flag and the toggles reach the register block together,
+so the toggles-first order is tested at unit level only.
+
+Continuous integration gains seven steps for the two releases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - step
+     - what it runs
+   * - ``ci-st-bench``, ``ci-hst-bench``
+     - sign-off's lock, design, bench and coverage checks of ``engine_st``
+       and ``engine_hst``
+   * - ``ci-st-mutants``, ``ci-hst-mutants``
+     - sign-off's mutant draws of both
+   * - ``ci-st-benches``
+     - ``make st-status-bench st-engine-bench st-status-cases``
+   * - ``ci-hst-top-benches``
+     - the released unit benches and the status bench on release 1.6's
+       copy
+   * - ``ci-st-engine-early``, ``ci-hst-engine-early``
+     - the early sign-off of each engine's synthesized netlist, whose
+       synthesis reads a timing view of its placed slice
 
 Own checks
 ----------

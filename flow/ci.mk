@@ -13,10 +13,11 @@ CI_MUTANT_CORES ?= 4
 SIGNOFF ?= signoff
 
 # longest first
-CI_STEPS := engine-mutants eco-mutants lp-mutants hs-mutants sp-mutants slice-mutants slice-flow engine-bench \
-	slice-bench eco-bench lp-bench hs-bench sp-bench hs-flow sp-flow slice-equivalence slice-early engine-early \
-	sp-early sp-benches sp-store slice-targets four-state eco-top-benches lp-top-benches hs-top-benches top-benches \
-	lp-idle-bytes hs-early hs-targets sp-liberty-check
+CI_STEPS := engine-mutants eco-mutants lp-mutants hs-mutants sp-mutants st-mutants hst-mutants slice-mutants \
+	slice-flow engine-bench slice-bench eco-bench lp-bench hs-bench sp-bench st-bench hst-bench hs-flow sp-flow \
+	slice-equivalence slice-early engine-early sp-early sp-engine-early st-engine-early hst-engine-early sp-benches \
+	st-benches sp-store slice-targets four-state eco-top-benches lp-top-benches hs-top-benches hst-top-benches \
+	top-benches lp-idle-bytes hs-early hs-targets sp-targets sp-liberty-check
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -183,8 +184,9 @@ ci-hs-targets: ci-hs-flow
 
 # release 1.4: bench, coverage and mutants on its copy of the sources, the
 # store's unit bench and mutants, its other benches, the Liberty check and
-# its cases, and its slice through global placement with the early sign-off
-# of its placed DEF
+# its cases, its slice through global placement with the early sign-off and
+# the floorplan and scan targets of its placed DEF, and the early sign-off
+# of its engine's netlist
 # The source copy and the macro's Liberty copy are made ahead of the steps,
 # since several of them read each and must not make it side by side.
 ci-sp-bench: sp-source
@@ -210,5 +212,69 @@ ci-sp-early: ci-sp-flow
 	$(call ci_step,sp-early,$(SIGNOFF) run signoff/slice_sp.toml --early $(BUILD)/slice_sp/place.def \
 		-j $(CI_SIGNOFF_CORES) --out $(CI_SIGNOFF)/sp-early)
 
+# The targets are the derivative's own: two banks at the north edge facing
+# each other across the channel, and chains of the flow's fixed length.
+ci-sp-targets: ci-sp-flow
+	$(call ci_step,sp-targets,$(call sp_targets,$(BUILD)/slice_sp/place.def,$(SP_TARGETS_CONFIG)) \
+		&& $(MAKE) --no-print-directory -j 1 sp-targets-cases)
+
+# As for release 1.0, the engine's synthesis reads a view of the placed
+# slice where the routed view is not built. The view is named on the
+# command line and kept under build/ci, so the routed view's rule is never
+# run here and a later build synthesizes again from the routed view.
+CI_SP_SLICE_VIEW := $(CI_DIR)/lgu_slice_sp_placed_slow.lib
+
+ci-sp-engine-early: ci-sp-flow
+	$(call ci_step,sp-engine-early,DATABASE=$(BUILD)/slice_sp/place.odb SDC=$(slice_sp_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+		BLOCK_LIBERTY=$(SP_MACRO_LIBERTY) LIBERTY=$(CI_SP_SLICE_VIEW) $(LAYOUT_SCRIPT) $(ROOT)/scripts/placed_view.tcl \
+		&& $(MAKE) --no-print-directory -j 1 -o $(SP_ENGINE_SLICE_LIB_SLOW) $(BUILD)/engine_sp/synth.v \
+		SP_ENGINE_SLICE_LIB_SLOW=$(firstword $(wildcard $(SP_ENGINE_SLICE_LIB_SLOW)) $(CI_SP_SLICE_VIEW)) \
+		&& $(SIGNOFF) run signoff/engine_sp.toml --early $(BUILD)/engine_sp/synth.v \
+		-j $(CI_SIGNOFF_CORES) --out $(CI_SIGNOFF)/sp-engine-early)
+
 ci-sp-liberty-check: sp-liberty
 	$(call ci_step,sp-liberty-check,$(MAKE) --no-print-directory -j 1 sp-liberty-check)
+
+# release 1.5: bench, coverage and mutants on its copy of the sources, the
+# status benches with the cases that release 1.4 fails, and the early
+# sign-off of its engine's netlist on the placed slice's view
+ci-st-bench: st-source
+	$(call ci_step,st-bench,$(SIGNOFF) run signoff/engine_st.toml --only lock$(ci_comma)design$(ci_comma)bench$(ci_comma)coverage \
+		-j $(CI_SIGNOFF_CORES) --out $(CI_SIGNOFF)/st-bench)
+
+ci-st-mutants: st-source
+	$(call ci_step,st-mutants,$(SIGNOFF) run signoff/engine_st.toml --only mutants \
+		-j $(CI_MUTANT_CORES) --out $(CI_SIGNOFF)/st-mutants)
+
+ci-st-benches: st-source sp-source
+	$(call ci_step,st-benches,$(MAKE) --no-print-directory -j 1 st-status-bench st-engine-bench st-status-cases)
+
+ci-st-engine-early: ci-sp-engine-early
+	$(call ci_step,st-engine-early,$(MAKE) --no-print-directory -j 1 -o $(SP_ENGINE_SLICE_LIB_SLOW) \
+		$(BUILD)/engine_st/synth.v SP_ENGINE_SLICE_LIB_SLOW=$(firstword $(wildcard $(SP_ENGINE_SLICE_LIB_SLOW)) $(CI_SP_SLICE_VIEW)) \
+		&& $(SIGNOFF) run signoff/engine_st.toml --early $(BUILD)/engine_st/synth.v \
+		-j $(CI_SIGNOFF_CORES) --out $(CI_SIGNOFF)/st-engine-early)
+
+# release 1.6: bench, coverage and mutants on its copy of the sources, the
+# unit benches, the status bench included, and the early sign-off of its
+# engine's netlist on a view of release 1.3's placed slice
+ci-hst-bench: hst-source
+	$(call ci_step,hst-bench,$(SIGNOFF) run signoff/engine_hst.toml --only lock$(ci_comma)design$(ci_comma)bench$(ci_comma)coverage \
+		-j $(CI_SIGNOFF_CORES) --out $(CI_SIGNOFF)/hst-bench)
+
+ci-hst-mutants: hst-source
+	$(call ci_step,hst-mutants,$(SIGNOFF) run signoff/engine_hst.toml --only mutants \
+		-j $(CI_MUTANT_CORES) --out $(CI_SIGNOFF)/hst-mutants)
+
+ci-hst-top-benches: hst-source
+	$(call ci_step,hst-top-benches,$(MAKE) --no-print-directory -j 1 hst-top-benches)
+
+CI_HS_SLICE_VIEW := $(CI_DIR)/lgu_slice_hs_placed_slow.lib
+
+ci-hst-engine-early: ci-hs-flow
+	$(call ci_step,hst-engine-early,DATABASE=$(BUILD)/slice_hs/place.odb SDC=$(slice_hs_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+		LIBERTY=$(CI_HS_SLICE_VIEW) $(LAYOUT_SCRIPT) $(ROOT)/scripts/placed_view.tcl \
+		&& $(MAKE) --no-print-directory -j 1 -o $(HS_SLICE_LIB_SLOW) $(BUILD)/engine_hst/synth.v \
+		HS_SLICE_LIB_SLOW=$(firstword $(wildcard $(HS_SLICE_LIB_SLOW)) $(CI_HS_SLICE_VIEW)) \
+		&& $(SIGNOFF) run signoff/engine_hst.toml --early $(BUILD)/engine_hst/synth.v \
+		-j $(CI_SIGNOFF_CORES) --out $(CI_SIGNOFF)/hst-engine-early)

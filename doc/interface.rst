@@ -40,7 +40,7 @@ Ports
    * - ``clk``
      - in
      -
-     - core clock, 1.1 GHz, enters at the northeast corner
+     - core clock, 1.1 GHz (1.2 GHz in release 1.3), enters at the northeast corner
    * - ``rst_n``
      - in
      -
@@ -100,11 +100,13 @@ Ports
    * - ``scan_en``
      - in
      -
-     - scan shift enable, also the test enable of every clock gate
+     - scan shift enable, also the test enable of every clock gate, 0 in the
+       functional mode
    * - ``test_mode``
      - in
      -
-     - test mode, bypasses the core reset synchronizer
+     - test mode, bypasses the core reset synchronizer, 0 in the functional
+       mode
    * - ``scan_in[39:0]``
      - in
      -
@@ -118,6 +120,9 @@ Weight, activation, AHB-Lite and test pins are on the west edge and the
 result stream is on the east edge. The pin order for the vector unit is
 ``res_valid``, ``res_ready``, then ``res_data[0]`` to ``res_data[255]`` from
 south to north.
+
+The figures of this document hold with ``clk`` at its rated frequency and
+``hclk`` at 400 MHz.
 
 Tile
 ----
@@ -235,7 +240,8 @@ used.
      - STATUS
      - R, W1C
      - bit 0 BUSY, bit 1 PENDING, bit 2 CORE_ACTIVE, bit 8 ABORTED (write 1
-       to clear), bit 9 REFUSED (write 1 to clear), bits 31:16 TILES_DONE
+       to clear), bit 9 REFUSED (write 1 to clear), bits 31:16 TILES_DONE,
+       modulo 65,536
    * - 0x08
      - LENGTH
      - RW
@@ -289,9 +295,8 @@ and one whose data phase meets ``hresetn`` low is lost in the reset of the
 table. Release 1.0 ignores every byte write, these included.
 
 Where two updates of one field meet at an edge, a START that clears
-TILES_DONE wins over a tile that ends, ABORTED set by a core reset wins over
-a write that clears it, and the run count does not go below 0 (a run that
-ends after a fabric reset has cleared the count leaves it at 0).
+TILES_DONE wins over a tile that ends, and ABORTED set by a core reset wins
+over a write that clears it.
 
 Runs and the START handshake
 ----------------------------
@@ -305,19 +310,34 @@ nothing changes but REFUSED, which is set.
 
 The core takes the request only while it is idle. It then copies the
 holding register in one cycle, acknowledges, and accepts the run's beats.
-PENDING is high from an accepted START until the fabric side has seen the
-acknowledge and the core has seen the request fall. While the core runs,
-another START can be accepted. It waits until the current run ends, so that
-runs follow each other without a gap in the streams. Writes to LENGTH, TILES
-and the tables change only the register block and take effect at the next
-accepted START.
+With the core idle, the run's ready outputs rise at the third clk edge after
+the hclk edge that accepts START, or at the fourth where the synchronizer
+resolves late. PENDING is high from an accepted START until the fabric side
+has seen the acknowledge and the core has seen the request fall. PENDING
+falls within 10 hclk cycles after the run's ready outputs rise. While the
+core runs, another START can be accepted. It waits until the current run
+ends. Its ready outputs rise in the second cycle after that run ends. Writes
+to LENGTH, TILES and the tables change only the register block and take
+effect at the next accepted START.
 
 BUSY stays high until every run that START has accepted has finished, that
-is, until the last result beat of the run has been taken. BUSY is therefore
-high in the read that follows an accepted START, whatever the state of the
-core. CORE_ACTIVE is the core's own running state, synchronized to hclk, and
+is, until the run has ended (see Results). BUSY is therefore high in the
+read that follows an accepted START, whatever the state of the core. The
+end of a run that START accepted before the last fabric reset does not lower
+BUSY. CORE_ACTIVE is the core's own running state, synchronized to hclk, and
 is the one to read after a fabric reset. TILES_DONE counts the tiles whose
 last weight beat has been used since the last accepted START.
+
+A core event shows in every STATUS read whose address phase is taken 4 hclk
+cycles or more after the clk edge that ends the event's cycle, and in none
+before that edge. In release 1.5 a tile's end and BUSY's fall at a run's
+end take 5 hclk cycles. The events are a tile's last B beat used
+(TILES_DONE), a run's first ready cycle and its end (CORE_ACTIVE, and BUSY
+at the end), and a core reset acting (PENDING, ABORTED). A core reset can
+drop a tile that ends within 4 hclk cycles before the reset acts. After a
+fabric reset TILES_DONE counts the tiles that end after ``hresetn`` rises,
+and a tile that ends while ``hresetn`` is low, or within 4 hclk cycles
+before it falls, may or may not be counted.
 
 Ready and stall rules
 ---------------------
@@ -378,7 +398,8 @@ credit, which counts from cycle e + 3.
 A run ends when its last B beat has been used and all 8 credits have come
 back. The core is idle from the next cycle. An idle core with a pending
 request takes it in the cycle after it sees the request, so with a queued
-START the next run's beats are accepted a few cycles after the last result.
+START the next run's ready outputs rise in the second cycle after the run
+ends.
 
 Throughput
 ~~~~~~~~~~
@@ -413,7 +434,8 @@ does not start. CORE_ACTIVE says which. After ``hresetn`` BUSY is 0 and
 TILES_DONE counts from 0.
 
 When both resets are applied, the register block keeps PENDING high until
-the core's reset has been handled, a few clock cycles after both have ended.
+the core's reset has been handled, within 10 hclk cycles after the later of
+the rises of ``hresetn`` and ``rst_n``.
 PENDING rises at most four hclk cycles after a core reset has acted, so
 after ``rst_n`` alone software waits that long before it polls PENDING.
 

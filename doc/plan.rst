@@ -839,6 +839,30 @@ The slice's macros stay clocked a buffer stage ahead of the registers
 around them, as release 1.2 planned. They lead the median flop by 44 ps
 at SS and 21 ps at FF, which is most of the engine's flat skew of 70 ps.
 
+Releases 1.5 and 1.6 status mend
+--------------------------------
+
+Releases 1.5 and 1.6 are releases 1.4 and 1.3 with the register block's
+status logic mended (Handshake logic). A run that ran across a fabric reset
+no longer lowers BUSY for a later START when it ends, and a core reset is
+always seen as a reset, never as a run end or a finished tile. Ports,
+registers, the START handshake and every port cycle are those of the
+release mended. TILES_DONE and BUSY's fall at a run's end reach STATUS one
+hclk cycle later, in 5 hclk cycles instead of 4. The register block gains
+two registers.
+
+Only the engine's top is laid out again, as ``engine_st`` on release 1.4's
+slice and ``engine_hst`` on release 1.3's, each with its release's
+floorplan, settings, tree and post-route ECO. ``engine_st`` repairs hold
+to 10 ps instead of 5 (runs/engine_st-01.rst). The constraints are those
+of the release mended, with the crossing comment of the mended design. The
+sources are the release's copy with ``st/*.patch`` applied, under
+``build/st/source`` and ``build/hst/source``. The model follows the mended
+register block, and the testbench adds a fabric reset during a run
+followed by a queued run, with a core reset in that run. A unit bench
+drives the register block's core side by hand, with the reset flag
+reaching it one hclk edge after the toggles and before them.
+
 Clocks, resets and modes
 ------------------------
 
@@ -912,8 +936,11 @@ reset distribution:
 cross to clk.
 
 Register block, at each hclk edge when ``hresetn`` is high. PENDING is
-``req`` or ``ack_sync`` or ``reset_flag_sync`` or ``reset_ack``. BUSY is a
-run count of 0 to 2 that is not zero.
+``req`` or ``ack_sync`` or ``reset_flag_sync`` or ``reset_ack``. BUSY is
+``req`` or ``owned``, where ``owned`` marks a run that the core took on this
+block's own request. ``tile_late`` and ``done_late`` are the synchronized
+toggles one register later, and ``tile_seen`` is ``tile_late`` one register
+later again.
 
 .. list-table::
    :header-rows: 1
@@ -922,28 +949,49 @@ run count of 0 to 2 that is not zero.
    * - condition
      - action
    * - START written, not PENDING
-     - load the holding register, ``req`` <= 1, run count + 1, TILES_DONE
-       <= 0
+     - load the holding register, ``req`` <= 1, TILES_DONE <= 0
    * - START written, PENDING
      - REFUSED <= 1
    * - ``req`` and ``ack_sync``
-     - ``req`` <= 0
+     - ``req`` <= 0, ``owned`` <= 1, ``owned_new`` <= 1
+   * - ``owned_new``
+     - ``owned_new`` <= 0, ``owned_end`` <= not ``done_sync``
    * - ``reset_flag_sync`` and not ``reset_ack``
-     - ``reset_ack`` <= 1, ``req`` <= 0, run count <= 0, ABORTED <= 1 if
-       the run count was not zero
+     - ``reset_ack`` <= 1, ``req`` <= 0, ``owned`` <= 0, ABORTED <= 1 if
+       BUSY
    * - ``reset_ack`` and not ``reset_flag_sync``
      - ``reset_ack`` <= 0
-   * - a change of ``done_toggle``, not ``reset_flag_sync``
-     - run count - 1
-   * - a change of ``tile_toggle``, not ``reset_flag_sync``
+   * - ``owned``, not ``owned_new``, ``done_late`` = ``owned_end``, not
+       ``reset_flag_sync``
+     - ``owned`` <= 0 (the run has ended)
+   * - ``tile_late`` differs from ``tile_seen``, not ``reset_flag_sync``
      - TILES_DONE + 1
 
-A toggle's change is found one register after its synchronizer, so a core
-reset, which clears both toggles, is always seen first through
-``reset_flag_sync``. While ``hresetn`` is low the registers that hold the
-last seen toggle values follow the synchronized toggles, so that no change
-is counted when the reset ends. A core reset within a few cycles of a run's
-end can therefore report that run as aborted.
+The core takes a request only when idle, so the run taken on a request is
+the one whose end is the next change of ``done_toggle``. The run before it
+ended at least one clk cycle before the acknowledge. Each crossing wire is
+bounded to one core period, shorter than an hclk period, so two bits that
+change in that order are taken at most one hclk edge apart, and
+``done_sync`` holds the earlier end one cycle after ``ack_sync`` rises. That
+is the cycle in which ``owned_end`` is read. A run that was running or
+already taken when ``hresetn`` fell is never ``owned``, so its end leaves
+BUSY alone.
+
+A core reset raises ``reset_flag`` and clears both toggles at one clk edge.
+Their synchronizers can resolve them one hclk edge apart, so toggle changes
+are found one register after the synchronizer and the flag is always seen
+first: it masks the cleared toggles, and ABORTED is set while ``owned`` is
+still 1. While ``hresetn`` is low the late and seen registers follow the
+toggles, so that no change is counted when the reset ends. A core reset
+within a few cycles of a run's end can therefore report that run as
+aborted.
+
+Releases 1.0 to 1.4 keep a run count of 0 to 2 instead of ``owned``, raised
+by an accepted START and lowered by any ``done_toggle`` change, and find
+toggle changes at the synchronizer output. A run that ends after a fabric
+reset can then lower the count of a later START, and a core reset can
+reach the count as a run end before the flag (Releases 1.5 and 1.6 status
+mend).
 
 Core reset timing: the synchronizer output ``reset_seen`` (or, in
 ``test_mode``, the inverted ``rst_n`` itself) is high from edge 2 after

@@ -330,8 +330,8 @@ last weight beat has been used since the last accepted START.
 
 A core event shows in every STATUS read whose address phase is taken 4 hclk
 cycles or more after the clk edge that ends the event's cycle, and in none
-before that edge. In release 1.5 a tile's end and BUSY's fall at a run's
-end take 5 hclk cycles. The events are a tile's last B beat used
+before that edge. In releases 1.5 and 1.6 a tile's end and BUSY's fall at
+a run's end take 5 hclk cycles. The events are a tile's last B beat used
 (TILES_DONE), a run's first ready cycle and its end (CORE_ACTIVE, and BUSY
 at the end), and a core reset acting (PENDING, ABORTED). A core reset can
 drop a tile that ends within 4 hclk cycles before the reset acts. After a

@@ -101,3 +101,7 @@ check-views-hst-%: $(engine_hst_HANDOFF)/lgu_engine_%.lib $(PLATFORM_DONE)
 handoff-hst: handoff-slice_hs handoff-engine_hst check-views-hst
 
 handoff: handoff-hst
+
+# picture of the routed engine, in release 1.4's overview style
+doc/images/engine_hst.png: $(BUILD)/engine_hst/final.def $(SP_PICTURE_SCRIPTS)
+	DEF=$< IMAGE=$(ROOT)/$@ EXTRA_LEFS='$(HS_SLICE_LEF)' PICTURE_WIDTH=1200 $(SP_PICTURE)

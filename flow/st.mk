@@ -77,7 +77,3 @@ $(ROOT)/signoff/engine_st_power.toml: $(BUILD)/engine_st/final.def $(ROOT)/scrip
 	BUMP_DEF=$< BUMP_OUTPUT=$@ BUMP_SLICE_LEF=$(SP_ENGINE_SLICE_LEF) $(LAYOUT_SCRIPT) $(ROOT)/scripts/bump_sources.tcl
 
 st-engine-bumps: $(ROOT)/signoff/engine_st_power.toml
-
-$(BUILD)/engine_st/routed.png: $(BUILD)/engine_st/final.def
-	DEF=$< PLATFORM_DIR=$(PLATFORM_DIR) IMAGE=$@ EXTRA_LEFS='$(SP_ENGINE_SLICE_LEF)' \
-		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(ROOT)/flow/engine/picture.tcl

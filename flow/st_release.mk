@@ -131,3 +131,7 @@ sp-slice-targets: $(PLATFORM_DONE)
 	status=$$?; \
 	grep -E '^(pass|fail|FAIL)' $(SP_FIGURES)/targets_slice.log; \
 	[ $$status = 0 ] || { tail -3 $(SP_FIGURES)/targets_slice.log; exit 1; }
+
+# picture of the routed engine, in release 1.4's overview style
+doc/images/engine_st.png: $(BUILD)/engine_st/final.def $(SP_PICTURE_SCRIPTS)
+	DEF=$< IMAGE=$(ROOT)/$@ EXTRA_LEFS='$(SP_ENGINE_SLICE_LEF)' PICTURE_WIDTH=1200 $(SP_PICTURE)

@@ -525,6 +525,16 @@ fixed offsets around an hclk edge, with no model of metastability, and at
 engine level the flag and the toggles reach the register block together,
 so the toggles-first order is tested at unit level only.
 
+Sign-off's mutant draws of ``engine_st`` and ``engine_hst`` meet both bars,
+and each leaves one survivor, mutant 10: ``push`` stuck at 1 in the clock
+gate enable of the weight buffer's entry 2. The buffer holds at most three
+beats, because ``wgt_ready`` falls once it holds three, so the entry that
+the write pointer names is never valid. The mutant only loads that entry
+with the port's data in cycles without a push, and the push loads it again
+before it is read, so no test can catch it. Sign-off's own analysis did not
+decide it in these runs. It sets the same mutant aside in release 1.4's
+draw, and it survives in release 1.3's draw in CI too.
+
 Continuous integration gains seven steps for the two releases:
 
 .. list-table::

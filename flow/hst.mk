@@ -55,7 +55,10 @@ HST_ENGINE_VIEWS := $(foreach corner,slow typical fast,$(BUILD)/engine_hst/lgu_e
 $(HST_ENGINE_VIEWS): $(BUILD)/engine_hst/lgu_engine_%.lib: $(BUILD)/slice_hs/lgu_slice_%.lib
 $(HST_ENGINE_VIEWS): private export VIEW_BLOCK_LIBERTY = $(BUILD)/slice_hs/lgu_slice_$*.lib
 
-$(BUILD)/engine_hst/final.gds: $(wildcard $(BUILD)/slice_hs/final.gds)
+# the merged file is written again without time stamps, so that the
+# release's checksum holds on a rebuild
+$(BUILD)/engine_hst/final.gds: $(wildcard $(BUILD)/slice_hs/final.gds) $(ROOT)/eco/write_gds.py
+engine_hst_GDS_NO_STAMPS := 1
 
 $(KEYS)/engine_hst_place.key: $(LP_DIR)/power_test/engine_ports.vcd
 

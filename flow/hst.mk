@@ -35,8 +35,10 @@ engine_hst_SDC = $(ROOT)/constraints/engine_hst_flow.sdc
 engine_hst_FLOORPLAN_FILES := $(engine_hs_FLOORPLAN_FILES) $(ROOT)/flow/engine_hst/config.mk
 engine_hst_PLACE_FILES := $(engine_hs_PLACE_FILES) $(ROOT)/flow/engine_hst/config.mk
 engine_hst_CTS_FILES := $(engine_hs_CTS_FILES) $(ROOT)/flow/engine_hst/config.mk
-engine_hst_ROUTE_FILES := $(engine_hs_ROUTE_FILES) $(ROOT)/flow/engine_hst/config.mk
-engine_hst_ECO_FILES := $(engine_hs_ECO_FILES) $(ROOT)/flow/engine_hst/config.mk
+engine_hst_ROUTE_FILES := $(engine_hs_ROUTE_FILES) $(ROOT)/flow/engine_hst/config.mk \
+	$(ROOT)/flow/engine_sp/global_route.tcl
+engine_hst_ECO_FILES := $(engine_hs_ECO_FILES) $(ROOT)/flow/engine_hst/config.mk \
+	$(ROOT)/flow/engine_sp/global_route.tcl $(ROOT)/flow/common/extract_rcx.tcl
 engine_hst_BLOCK_LIBERTY = $(HS_SLICE_LIB_SLOW)
 engine_hst_BLOCK_NETLISTS = $(BUILD)/slice_hs/final.v
 

@@ -644,3 +644,52 @@ which is released and is not changed.
      - Accepted as recorded in the first pass.
      - ``make sp-pin-access`` on the final layout: 521 of 521 signal pins
        of each bank reached by routing, no pin-access message.
+
+Register block status findings
+------------------------------
+
+Two faults of the register block's status logic, present in every release
+up to 1.4, and a check that CI did not make, were found after release 1.4.
+Releases 1.5 and 1.6 fix both faults at their cause. Releases 1.0 to 1.4
+are released and are not changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S-1
+     - A run A started before a fabric reset ends while a run B accepted
+       after it runs. A's end lowers the run count, so BUSY reads 0 during
+       B, and a core reset in B leaves ABORTED at 0.
+     - high
+     - BUSY is the request or ``owned``, set for the one run that the core
+       takes on the block's own request. That run's end is the next
+       change of ``done_toggle``, whose expected value is read one cycle
+       after the acknowledge.
+     - ``+test=fabric_reset_busy``, ``+test=fabric_reset_abort`` and the
+       unit bench's fabric reset cases; all fail on release 1.4
+       (``make st-status-cases``).
+   * - S-2
+     - A core reset clears both toggles at the edge that raises the flag.
+       Where the toggles' synchronizers resolve one hclk edge before the
+       flag's, the reset is counted as a run end and a tile: ABORTED stays
+       0 and TILES_DONE gains a tile.
+     - high
+     - Toggle changes are found one register after the synchronizer, so
+       the flag is always seen first. TILES_DONE and BUSY's fall take one
+       more hclk cycle.
+     - The unit bench with the flag 60 ps after and 60 ps before the
+       toggles around an hclk edge; fails on release 1.4.
+   * - S-3
+     - CI made no early sign-off of release 1.4's engine and held its
+       placed slice only to utilization.
+     - medium
+     - ``ci-sp-engine-early`` and ``ci-sp-targets``, with the slice's own
+       floorplan targets in ``check_targets.tcl``.
+     - ``make sp-targets-cases``; the early steps have no failing case of
+       their own (``signoff/pending``).

@@ -105,3 +105,10 @@ handoff: handoff-hst
 # picture of the routed engine, in release 1.4's overview style
 doc/images/engine_hst.png: $(BUILD)/engine_hst/final.def $(SP_PICTURE_SCRIPTS)
 	DEF=$< IMAGE=$(ROOT)/$@ EXTRA_LEFS='$(HS_SLICE_LEF)' PICTURE_WIDTH=1200 $(SP_PICTURE)
+
+# release 1.6's engine joins the checksums; its slice is release 1.3's
+RELEASE_1_6 := $(ROOT)/runs/release-1.6.rst
+RELEASE_CHECKSUMS += \
+	$(RELEASE_1_6) 'release 1.6 engine ``final.def``' $(BUILD)/engine_hst/final.def \
+	$(RELEASE_1_6) 'release 1.6 engine ``final.gds``' $(BUILD)/engine_hst/final.gds \
+	$(RELEASE_1_6) 'release 1.6 engine ``final.odb``' $(BUILD)/engine_hst/final.odb

@@ -135,3 +135,10 @@ sp-slice-targets: $(PLATFORM_DONE)
 # picture of the routed engine, in release 1.4's overview style
 doc/images/engine_st.png: $(BUILD)/engine_st/final.def $(SP_PICTURE_SCRIPTS)
 	DEF=$< IMAGE=$(ROOT)/$@ EXTRA_LEFS='$(SP_ENGINE_SLICE_LEF)' PICTURE_WIDTH=1200 $(SP_PICTURE)
+
+# release 1.5's engine joins the checksums; its slice is release 1.4's
+RELEASE_1_5 := $(ROOT)/runs/release-1.5.rst
+RELEASE_CHECKSUMS += \
+	$(RELEASE_1_5) 'release 1.5 engine ``final.def``' $(BUILD)/engine_st/final.def \
+	$(RELEASE_1_5) 'release 1.5 engine ``final.gds``' $(BUILD)/engine_st/final.gds \
+	$(RELEASE_1_5) 'release 1.5 engine ``final.odb``' $(BUILD)/engine_st/final.odb

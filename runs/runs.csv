@@ -65,3 +65,6 @@ engine_sp-02,engine (release 1.4),patched copy of 3bc2798,sign-off (SIGNOFF PASS
 release-1.4-clean-1,both (release 1.4) and releases 1.0 to 1.3,9ed30f2,clean make signoff: nine SIGNOFF PASS and nine older checksums equal; exit 2 on sp-macro-count (engine views not built first); make handoff exit 0,38.6,0,5.4,0,0,5373.3,release-1.4.rst
 release-1.4-record,both (release 1.4),9ed30f2 (the layout of 6c78c78),slice_sp and engine_sp --record and --release on the working build: SIGNOFF PASS each,38.6,0,5.4,0,0,5373.3,release-1.4.rst
 release-1.4-clean-3,both (release 1.4) and releases 1.0 to 1.3,74f290b (the layouts of 6c78c78),clean make signoff in 7265 s: exit 0; nine SIGNOFF PASS; every own figure passes; 15 release checksums equal; make handoff exit 0 (engine and slice views within 10 ps),38.6,0,5.4,0,0,5373.3,release-1.4.rst
+engine_st-01,engine (release 1.5),working tree before ee377ce (hold margin 5 ps),sign-off (SIGNOFF PASS with --record); flat hold at FF -0.0 ps on the weight port,37.4,0,3.9,0,0,5372.5,engine_st-01.rst
+engine_st-02,engine (release 1.5),patched copy of ee377ce,sign-off (SIGNOFF PASS with --record) with hold repaired to 10 ps; every own figure passes,13.2,0,9.3,0,0,5426.3,engine_st-02.rst
+engine_hst-01,engine (release 1.6),patched copy of 386c587,sign-off stopped after slack failed: hold at FF -1.6 ps on the weight port,6.8,0,-1.6,0,0,,engine_hst-01.rst

@@ -76,20 +76,20 @@ engine_sp,synth_cells,20216
 engine_sp,timed_endpoints,44169
 engine_sp,wire_length_um,463542
 engine_st,bench_tile_cycles,69691
-engine_st,cell_area_um2,5372.45
+engine_st,cell_area_um2,5426.27
 engine_st,core_area_um2,108336
 engine_st,die_area_um2,108336
 engine_st,excepted_endpoints,25948
 engine_st,exceptions,21
-engine_st,hold_slack_ns,0.003878
+engine_st,hold_slack_ns,0.009263
 engine_st,max_delays_ns,10.909
 engine_st,multicycles,21
 engine_st,period_ns,0.909
-engine_st,power_mw,184.313
-engine_st,setup_slack_ns,0.037405
+engine_st,power_mw,184.329
+engine_st,setup_slack_ns,0.013244
 engine_st,synth_cells,20192
 engine_st,timed_endpoints,44179
-engine_st,wire_length_um,466972
+engine_st,wire_length_um,467794
 slice,bench_tile_cycles,69691
 slice,cell_area_um2,1904.43
 slice,core_area_um2,6866.28

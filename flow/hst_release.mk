@@ -43,8 +43,13 @@ $(HST_FLAT_FIGURES): hst-%:
 		FLAT_ENGINE_SPEF=$(call flat_spef,engine_hst,$(lastword $(subst -, ,$*))) \
 		FLAT_SLICE_SPEF=$(call flat_spef,slice_hs,$(lastword $(subst -, ,$*)))
 
-hst-targets:
-	@$(MAKE) --no-print-directory targets-engine FIGURES_DIR=$(HST_FIGURES) CHECK_DEF_engine=$(BUILD)/engine_hst/final.def
+hst-targets: $(PLATFORM_DONE)
+	@mkdir -p $(HST_FIGURES)
+	@CHECK_LEVEL=engine CHECK_DEF=$(BUILD)/engine_hst/final.def CHECK_STITCHED=1 CHECK_SLICE_LEF=$(HS_SLICE_LEF) \
+		$(LAYOUT_SCRIPT) $(ROOT)/scripts/check_targets.tcl > $(HST_FIGURES)/targets_engine.log 2>&1; \
+	status=$$?; \
+	grep -E '^(pass|fail|FAIL)' $(HST_FIGURES)/targets_engine.log; \
+	[ $$status = 0 ] || { tail -3 $(HST_FIGURES)/targets_engine.log; exit 1; }
 
 hst-vt-share:
 	@$(MAKE) --no-print-directory vt-share VT_SHARE_SLICE=$(BUILD)/slice_hs/final.def \

@@ -359,6 +359,76 @@ The ``clk`` arrival is about 21 ps later at every corner, because the
 trunk is longer on the larger outline (``make sp-port-arrival``, in the
 clean run of ``runs/release-1.4.rst``).
 
+Releases 1.5 and 1.6 status mend
+--------------------------------
+
+Releases 1.5 and 1.6 are releases 1.4 and 1.3 with the register block's
+status mended. Outline, pins, pin order, clocks, modes, port budgets and
+every port cycle are those of the release mended, and so is each slice's
+hand-off (``build/handoff/slice_sp``, ``build/handoff/slice_hs``). The
+engines' files are in ``build/handoff/engine_st`` and
+``build/handoff/engine_hst``.
+
+Software sees two changes in STATUS. BUSY stays 1 until every run accepted
+since the last fabric reset has ended, also when a run started before that
+reset ends first, and a core reset during such a run sets ABORTED.
+TILES_DONE and BUSY's fall show 5 hclk cycles after the core event instead
+of 4. The register block's scan chain 39 holds 290 flops instead of 288,
+so the scan patterns must be generated again from the new chain lists.
+
+.. list-table:: Mean clock arrival at the port registers, release 1.5 beside release 1.4
+   :header-rows: 1
+
+   * - corner
+     - ``clk``, 1.4
+     - ``clk``, 1.5
+     - ``hclk``, 1.4
+     - ``hclk``, 1.5
+   * - SS
+     - 443.0 ps
+     - 436.3 ps
+     - 126.8 ps
+     - 127.7 ps
+   * - TT
+     - 335.1 ps
+     - 331.7 ps
+     - 86.5 ps
+     - 88.5 ps
+   * - FF
+     - 274.2 ps
+     - 272.8 ps
+     - 64.3 ps
+     - 66.9 ps
+
+.. list-table:: Mean clock arrival at the port registers, release 1.6 beside release 1.3
+   :header-rows: 1
+
+   * - corner
+     - ``clk``, 1.3
+     - ``clk``, 1.6
+     - ``hclk``, 1.3
+     - ``hclk``, 1.6
+   * - SS
+     - 414.6 ps
+     - 418.7 ps
+     - 111.1 ps
+     - 139.4 ps
+   * - TT
+     - 309.3 ps
+     - 313.7 ps
+     - 76.0 ps
+     - 95.8 ps
+   * - FF
+     - 250.1 ps
+     - 254.8 ps
+     - 56.6 ps
+     - 72.0 ps
+
+The figures come from ``make st-port-arrival`` and ``make hst-port-arrival``
+on sign-off's layouts (``runs/engine_st-02.rst``, ``runs/engine_hst-02.rst``).
+The ``hclk`` arrival of release 1.6 is about 28 ps later at SS than release
+1.3's.
+
 Not analysed or not signed off
 ------------------------------
 

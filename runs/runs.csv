@@ -68,3 +68,4 @@ release-1.4-clean-3,both (release 1.4) and releases 1.0 to 1.3,74f290b (the layo
 engine_st-01,engine (release 1.5),working tree before ee377ce (hold margin 5 ps),sign-off (SIGNOFF PASS with --record); flat hold at FF -0.0 ps on the weight port,37.4,0,3.9,0,0,5372.5,engine_st-01.rst
 engine_st-02,engine (release 1.5),patched copy of ee377ce,sign-off (SIGNOFF PASS with --record) with hold repaired to 10 ps; every own figure passes,13.2,0,9.3,0,0,5426.3,engine_st-02.rst
 engine_hst-01,engine (release 1.6),patched copy of 386c587,sign-off stopped after slack failed: hold at FF -1.6 ps on the weight port,6.8,0,-1.6,0,0,,engine_hst-01.rst
+engine_hst-02,engine (release 1.6),patched copy of 197d5d8,sign-off (SIGNOFF PASS with --record) after the ECO on the open extractor's wires with hold to 10 ps; every own figure passes,8.3,0,4.9,0,0,5459.5,engine_hst-02.rst

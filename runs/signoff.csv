@@ -45,6 +45,22 @@ engine_hs,synth_cells,20195
 engine_hs,tile_time_ns,58052.6
 engine_hs,timed_endpoints,44169
 engine_hs,wire_length_um,440362
+engine_hst,bench_tile_cycles,69691
+engine_hst,cell_area_um2,5459.52
+engine_hst,core_area_um2,82012.5
+engine_hst,die_area_um2,82012.5
+engine_hst,excepted_endpoints,25948
+engine_hst,exceptions,21
+engine_hst,hold_slack_ns,0.004935
+engine_hst,max_delays_ns,10.833
+engine_hst,multicycles,23
+engine_hst,period_ns,0.833
+engine_hst,power_mw,198.929
+engine_hst,setup_slack_ns,0.008312
+engine_hst,synth_cells,20192
+engine_hst,tile_time_ns,58052.6
+engine_hst,timed_endpoints,44179
+engine_hst,wire_length_um,445687
 engine_lp,bench_tile_cycles,69691
 engine_lp,cell_area_um2,5491.15
 engine_lp,core_area_um2,82012.5

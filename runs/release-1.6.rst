@@ -30,7 +30,7 @@ Runs
      - SIGNOFF PASS, 30 checks; every own figure passes
    * - engine_hst ``--release``
      - the release bars, on the files of commit 197d5d8
-     - not recorded
+     - SIGNOFF PASS, 31 checks, the record within its bounds
 
 Goals
 -----

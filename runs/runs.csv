@@ -69,3 +69,4 @@ engine_st-01,engine (release 1.5),working tree before ee377ce (hold margin 5 ps)
 engine_st-02,engine (release 1.5),patched copy of ee377ce,sign-off (SIGNOFF PASS with --record) with hold repaired to 10 ps; every own figure passes,13.2,0,9.3,0,0,5426.3,engine_st-02.rst
 engine_hst-01,engine (release 1.6),patched copy of 386c587,sign-off stopped after slack failed: hold at FF -1.6 ps on the weight port,6.8,0,-1.6,0,0,,engine_hst-01.rst
 engine_hst-02,engine (release 1.6),patched copy of 197d5d8,sign-off (SIGNOFF PASS with --record) after the ECO on the open extractor's wires with hold to 10 ps; every own figure passes,8.3,0,4.9,0,0,5459.5,engine_hst-02.rst
+release-1.5-1.6,engine (releases 1.5 and 1.6),197d5d8,engine_st and engine_hst --release on the working build: SIGNOFF PASS each (31 checks); fresh-clone rebuild of both releases' layouts gives the recorded bytes,13.2,0,9.3,0,0,5426.3,release-1.5.rst

@@ -900,8 +900,8 @@ uses ``hresetn`` directly as its synchronous reset.
 
 The core keeps a reset flag, set by reset. While it is set the core takes no
 request. The register block, on seeing the flag, drops its request, clears
-its run count and raises a reset acknowledge; the core clears the flag when
-it sees the acknowledge and the request low, and the acknowledge then falls.
+BUSY and raises a reset acknowledge; the core clears the flag when it sees
+the acknowledge and the request low, and the acknowledge then falls.
 
 Handshake logic
 ~~~~~~~~~~~~~~~
